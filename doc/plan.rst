@@ -1,0 +1,490 @@
+BODKIN-DEC specification
+========================
+
+BODKIN-DEC is one decoder slice of the neutral-atom array controller. It serves
+16 logical patches with up to four rounds of each patch in flight. For every
+patch-round it decodes the X and Z bases and returns a 256-bit correction per
+basis with an uncorrectable flag. The block is closed flat in ASAP7 at 900 MHz
+as the level ``bodkin_dec``. The A stepping carries spare cells. The B stepping
+is a metal-only respin of the A database (see `The B stepping`_).
+
+What you see at the ports and registers is specified in the interface
+document (doc/interface.rst). This document gives the decode function, its
+cycle budget, the memories, clocking, floorplan and power plan. The reference
+model in ``model/`` implements the decode function bit for bit.
+
+Decode pipeline
+---------------
+
+A patch-round passes through five stages. The X and Z bases each have their
+own lane for growth and peeling, on their own matrix macros, so both lanes run
+at the same time. Both bases then share one elimination array.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Module
+     - Work
+   * - Ingest
+     - ``bodkin_ingest``
+     - Parses the five-beat frame, forms the erasure map (loss OR leakage),
+       writes syndromes and map into the round buffer, latches the patch's
+       configuration and weight table, and paces ``rd_ready``.
+   * - Grow, per lane
+     - ``bodkin_grow``
+     - Builds the cluster support from the lit checks and the erased qubits,
+       and the set of checks it touches. Fetches the weights.
+   * - Peel, per lane
+     - ``bodkin_peel``
+     - Resolves every support qubit that some check forces, checks the parity
+       of every fully resolved check, and lists the checks that remain.
+   * - Eliminate
+     - ``bodkin_elim``
+     - GF(2) Gauss-Jordan elimination on what both lanes leave, at most
+       ``ELIM_ROWS`` rows and columns.
+   * - Assemble
+     - ``bodkin_assemble``
+     - Merges peeled and eliminated bits, writes the correction macros, and
+       streams four 64-bit beats per basis.
+
+Notation
+~~~~~~~~
+
+For one basis, ``H`` is the 64 x 256 check matrix of the patch-round's
+configuration. ``row(c)`` is the 256-bit word of check ``c`` in the row-form
+macro, and ``col(q)`` the 64-bit word of qubit ``q`` in the column-form macro.
+Software writes both forms of one matrix, so that ``row(c)[q] = col(q)[c]``.
+The decoder reads each form where it is cheaper and never compares them. The
+syndrome ``s`` has 64 bits, the erasure map ``e`` 256 bits (shared by both
+bases), and ``w(q)`` is the 4-bit prior weight of qubit ``q`` from the
+patch-round's weight table. A set of checks or qubits is a bit mask, and
+"ascending" means in increasing index order.
+
+Reweighting
+~~~~~~~~~~~
+
+An erased qubit has weight zero. The lane marks a qubit as cheap when it is
+erased or its prior weight is at most the threshold ``CTRL.CHEAP_WEIGHT``::
+
+    cheap(q) = e[q] OR (w(q) <= CHEAP_WEIGHT)
+
+Only erased qubits extend growth, because the erasure map is known when the
+lane starts. The cheap mask orders the array's columns, so that elimination
+resolves cheap qubits first and sets the free, expensive ones to zero.
+
+Growth
+~~~~~~
+
+Each lit check takes every qubit that it touches into the support ``Q``.
+Growth then runs on through erased qubits at no cost: a check touched by an
+erased support qubit has its erased qubits added too, until no new check is
+reached. Every qubit that joins ``Q`` has its column read once, and the union
+of those columns is the touched set ``T``.
+
+.. code-block:: text
+
+    Q = 0; T = 0; V = 0; F = s; round = 0
+    while F != 0:
+        new = 0
+        for c in ascending(F):                     # row phase
+            V |= {c}
+            take = row(c) if round == 0 else row(c) & e
+            new |= take & ~Q
+            Q |= take
+        next = 0
+        for q in ascending(new):                   # column phase
+            T |= col(q)
+            if e[q]: next |= col(q)
+        F = next & ~V
+        round += 1
+
+A lit check that touches no qubit stays outside ``T``, and the decode is
+flagged (``s & ~T != 0``).
+
+Peeling
+~~~~~~~
+
+Peeling resolves a qubit when a check has exactly one unresolved support qubit
+left. The value is forced by that check's parity, so the order of visits
+changes only the cycle count, never the result. ``X`` holds the resolved
+qubits whose value is one. A check whose support is fully resolved is done,
+and its residual parity must be zero.
+
+.. code-block:: text
+
+    X = 0; D = 0
+    repeat:
+        P = T & ~D
+        if P == 0: stop                            # then Q is empty
+        progress = false; rows = []
+        for c in ascending(P):                     # one sweep
+            U = row(c) & Q
+            r = s[c] XOR parity(row(c) & X)
+            if U == 0:
+                D |= {c}
+                if r: flag the decode (inconsistent)
+            elif U has one bit:
+                Q &= ~U
+                if r: X |= U
+                progress = true
+            else:
+                rows.append((c, r))
+        if not progress: stop
+
+The leftover qubits ``L = Q`` become array columns. The checks of the last
+sweep, which made no progress, become array rows with their residual bit.
+These are exactly the checks that a leftover qubit touches, so no touched check
+can lack a row. A sweep visits only checks that are not done, and a check
+stays done, because ``X`` changes only on support qubits.
+
+Elimination
+~~~~~~~~~~~
+
+The two bases form independent blocks of one linear system, so one pass of the
+array solves both. The array holds ``ELIM_ROWS`` rows of ``ELIM_ROWS``
+coefficient bits plus a residual bit.
+
+- Rows. The X lane's rows fill array rows 0, 1, 2 and up, in the order of its
+  list. The Z lane's rows fill rows ``ELIM_ROWS-1``, ``ELIM_ROWS-2`` and down.
+  Unused rows are all zero.
+- Columns, in load order: the X lane's leftover cheap qubits ascending, its
+  other leftover qubits ascending, then the same two groups of the Z lane.
+  Column ``j`` has a one in row ``r`` when row ``r`` belongs to the column's
+  basis and ``col(q_j)`` has a one at that row's check.
+- Steps. Column by column, in load order, the lowest-index row that has not
+  yet pivoted and has a one in the column becomes the pivot. It is XORed into
+  every other row, pivoted or not, that has a one in the column. A column
+  without such a row is free.
+- Result. A pivot column's qubit takes its pivot row's final residual bit. A
+  free column's qubit is zero. The decode is inconsistent, and flagged, when
+  a row that never pivoted ends with its residual bit set.
+
+The reduced row echelon form is unique for a given column order, so the result
+does not depend on which row pivots. The column order is therefore the only
+choice that the array makes, and the cheap-first order favours erased and
+likely qubits.
+
+Each step takes two cycles. The search cycle registers the one-hot pivot and a
+copy of the pivot row. The XOR cycle updates every row and shifts the column
+window by one, so that the next column is always at the window's head. The
+next pivot search depends on the XOR, so this loop is not pipelined further.
+The sequencer steps while ``step_enable`` is high, with ``step_enable`` =
+active AND (step count below the loaded columns), and ends the pass whenever
+``step_enable`` falls. Assembly takes the result on a done handshake, so a pass
+of any length is accepted.
+
+The register ``unpivoted_syndrome_zero`` is 1 when every row that has not
+pivoted has a zero residual bit. It is held at 0 through the load. In a pass it
+is updated at the end of every search cycle, from the rows as they stand at
+the start of that step, and once more after the last XOR cycle, where it gives
+the inconsistency flag. It is therefore never left over from the previous
+pass, and between updates it can only lag by one step. The lag is safe for
+the B stepping's stop term: once every unpivoted residual bit is zero, the
+pivots that follow have a zero residual and leave the other residual bits
+unchanged, so the register cannot fall again in that pass.
+
+Flags and the correction
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decode of a patch-round is flagged, on both bases, when any of these
+holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Kind
+   * - A lit check outside ``T``, in either lane
+     - inconsistent
+   * - A done check with its residual bit set, in either lane
+     - inconsistent
+   * - A lane that reaches its cycle cap ``GROW_CAP`` (see `Latency`_)
+     - overflow
+   * - More than ``ELIM_ROWS`` rows, or more than ``ELIM_ROWS`` columns, over
+       both lanes
+     - overflow
+   * - An unpivoted array row with its residual bit set
+     - inconsistent
+
+A flagged basis returns an all-zero correction with ``pf_flag`` set. An
+unflagged basis returns ``X`` OR the array's solution for that basis, and its
+correction reproduces its syndrome (``H * x = s``) by construction.
+``fallback_used`` is 1 when the array ran a pass for the patch-round, that is
+when no earlier condition flagged it and at least one column was left.
+
+Lane cycle count
+~~~~~~~~~~~~~~~~
+
+Each phase reads one macro word a cycle and has a fixed overhead of three
+cycles for the read latency and the hand-over. A lane's cycle count, from the
+cycle in which it starts, is::
+
+    cycles = 3                                      # syndrome and erasure read
+           + sum over growth rounds of (|F| + 3)    # row phases
+           + sum over non-empty column phases of (|new| + 3)
+           + sum over sweeps of (|P| + 3)
+
+When this count would exceed ``GROW_CAP``, the lane stops and the decode is
+flagged as overflow. The RTL keeps this count exactly, so that the reference
+model and the RTL agree on which decodes reach the cap. The weight fetch runs
+beside growth (32 words in 35 cycles), so a lane delivers its result at the
+later of its count and 35.
+
+Choosing ``ELIM_ROWS``
+~~~~~~~~~~~~~~~~~~~~~~
+
+``ELIM_ROWS`` is the sizing parameter. The customer accepts 32 to 64 rows.
+Every added row takes cycles from the lanes (see `Latency`_), and the design
+allows 32 to 52 rows so that the lanes keep at least 55 cycles, enough for two
+separated faults. The value is set once, after the first synthesis, to the setting whose
+cell count comes nearest 50,000. The reference model reports the flag and
+overflow rates at that setting (runs/).
+
+Latency
+-------
+
+Latency counts from the cycle in which the last beat of a patch-round is
+accepted to the first beat of each basis at ``pf_data``, with ``pf_ready``
+held high. The worst case, with ``N = ELIM_ROWS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+     - At N = 48
+   * - Ingest, last beat to lane start
+     - 3
+     - 3
+   * - Grow and peel, both lanes in parallel (``GROW_CAP``)
+     - min(220 - 3N - ceil(N/6), 2N + 1)
+     - 68
+   * - Hand-over to the array
+     - 1
+     - 1
+   * - Load, one column a cycle, plus the read latency
+     - N + 2
+     - 50
+   * - Elimination, two cycles a column
+     - 2N
+     - 96
+   * - Final flag update and copy to assembly
+     - 1
+     - 1
+   * - Scatter of the solution, six rows a cycle
+     - ceil(N/6)
+     - 8
+   * - Correction write, macro read and first beat
+     - 4
+     - 4
+   * - Z basis behind X
+     - 4
+     - 4
+   * - Total, Z basis
+     - 235
+     - 235
+
+``GROW_CAP`` is derived from ``ELIM_ROWS`` by that formula, so the worst case
+stays at 235 cycles, five under the specification's 240, for every allowed
+setting. Each added row costs three cycles of the array and about one of the
+scatter, which the cap gives back. The second term keeps a lane and the array load
+that reads its column macro within the pacing interval below. It binds at 42
+rows and fewer.
+
+Throughput and pacing
+---------------------
+
+The array is busy for at most ``3N + 4`` cycles a patch-round: the hand-over,
+the load with its read latency, the steps, and the final update with the copy
+to assembly. That is 148 cycles at 48 rows. Ingest therefore accepts the last beat of a patch-round only when at
+least ``3N + 4`` cycles have passed since the last beat that it accepted
+before, so no patch-round waits for the array after its last beat. The lanes
+take at most ``GROW_CAP`` cycles, fewer than ``3N + 4``, and the scatter and
+output run after the array, so none of them limits the rate.
+
+The specification's throughput is one basis per 128 cycles. With the paced
+input the block sustains one patch-round, two bases, per ``3N + 4`` cycles:
+one basis per 74 cycles at 48 rows. The sustained workload run of the
+testbench measures it as ``FIGURE cycles_per_basis``.
+
+The round buffer and the correction macros hold four rounds of 16 patches.
+Ingest accepts a last beat only when the correction slot {round slot, patch}
+that the round will use has been released by the ``pf_last`` of the Z basis of
+the round four earlier, so a stalled output can hold every slot without loss.
+
+Memories
+--------
+
+All 18 macros run on ``clk``. The kit's fakeram views are typical-only, so
+every timing figure that rests on them is an estimate. Each macro sits behind
+a wrapper, and the project has its own behavioural model of each master
+(``rtl/macros/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Count
+     - Master
+     - Word
+     - Address
+   * - Row-form check matrix, per configuration and basis
+     - 4
+     - fakeram7_64x256
+     - ``row(c)``, 256 qubits
+     - check
+   * - Column-form check matrix, per configuration and basis
+     - 4
+     - fakeram_256x64
+     - ``col(q)``, 64 checks
+     - qubit
+   * - Prior weights, per basis
+     - 2
+     - fakeram7_256x32
+     - eight 4-bit weights, qubit ``8i+k`` in bits ``4k+3:4k``
+     - {table[2:0], word[4:0]}
+   * - Round buffer: erasure slices 0 to 3, X syndrome, Z syndrome
+     - 6
+     - fakeregfile_64x64
+     - 64 sites or checks
+     - {round slot[1:0], patch[3:0]}
+   * - Corrections, per basis
+     - 2
+     - fakeram7_64x256
+     - one 256-bit correction
+     - {round slot[1:0], patch[3:0]}
+
+The single-port macros have no write mask. A register write to a matrix is
+collected in a full-width staging register beside its macro group and written
+in one cycle that the decode does not use. A configuration or weight table that
+a patch-round in flight uses is never written (the write is refused), so the
+decode never reads a word that is being changed.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - every unit and all 18 macros
+   * - ``reg_clk``
+     - 10.0 ns, asynchronous to ``clk``
+     - register-port front end only
+
+In the ``func`` mode both clocks run as above and ``scan_en`` is 0. In the
+``scan_shift`` mode ``scan_en`` is 1 and both clocks shift at 10.0 ns. Every
+flop is a mux-scan flop with a synchronous reset, because the kit has no scan
+flop with an asynchronous reset. Every clock gate is an integrated clock gate
+whose test enable is ``scan_en``, so every flop shifts. Scan is inserted after
+the floorplan: 16 chains, stitched by location, one clock domain a chain.
+
+Each reset input passes a two-flop synchronizer in its own domain. The
+register port crosses between the clocks in exactly one place, a four-phase
+handshake with two-flop synchronizers on the request and the acknowledge.
+Address, write data and read data are held stable while the request or
+acknowledge that qualifies them is high. What each reset does, and its minimum
+length, is in the interface document.
+
+Timing plan
+-----------
+
+The port budgets are the specification's. Readout inputs arrive 445 ps after
+the clock and ``rd_ready`` must leave 445 ps before the next edge. Frame-tracker
+outputs leave 555 ps before the edge and ``pf_ready`` arrives 555 ps after it.
+Register-port signals have 4.0 ns each way at ``reg_clk``. Every port meets a
+flop within two gates. Uncertainty is 35 ps for setup and 8 ps for hold. Every
+path carries 5% OCV, and the typical-only macros 10%. Setup is signed off at
+SS 0.63 V 100 C, hold at SS and FF.
+
+The hardest loops are the elimination step (pivot search, then the XOR into
+every row) and the peel visit (one-bit test of ``row(c) & Q`` and the parity
+of ``row(c) & X``, written back to ``Q`` and ``X`` in the same cycle). Every
+macro read is registered at the channel mouth before it is used. Flops and
+clock buffers are LVT, and SLVT is spent on critical paths only, at most 28%
+of the cells.
+
+The ``step_enable`` paths keep a setup reserve of 100 ps at SS for the gates
+that the B stepping adds (see `The B stepping`_). The project's timing script
+reports the slack at every endpoint that ``step_enable`` reaches.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, wider than tall, sized for 46% utilization of
+standard cells and macros together. Data flows from west to east.
+
+- West, mid-height: readout pins and ingest, with the six round-buffer
+  register files in two stacks of three beside ingest.
+- North band: the X lane's matrix macros (two row-form, two column-form) and
+  its weight macro along the north edge, in pairs mirrored about a vertical
+  axis so that the pin edges of a pair face one shared channel. The X lane
+  logic sits below them, at the channel mouths.
+- South band: the Z lane, mirrored about the horizontal mid-line. The register
+  port, clocks, resets and scan pins take a window in the middle of the south
+  edge between two Z macro pairs.
+- Centre, east of the lanes: the elimination array as one compact block on the
+  horizontal mid-line, equally far from both lanes.
+- East: the two correction macros at the north-east and south-east corners,
+  with assembly between them and the frame-tracker pins at mid-height.
+
+Macros keep R0 or a mirror only, because their pins are on M4 along one
+vertical edge. A channel is sized from the pins of the edges that face it
+(over 1,000 for a row-form pair, about 20 um). Register writes travel on a
+32-bit bus and are staged beside each macro group, so no 256-bit write bus
+crosses the die. The fakeram hold time is 50 ps plus derate at every corner, so
+each macro's clock pin is placed about 50 ps ahead of the registers that drive
+it, which the write and address paths can afford.
+
+Signal routing uses M2 to M7. One M7 track in every three, across the whole
+block, is reserved for the top level's imaging-data spine and carries no shape
+of the block.
+
+Power
+-----
+
+The block's supply uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9
+mesh that is the block's supply pin. The macros' supply pins are M4 stripes
+under a full M1 to M4 obstruction, so each macro gets its own M5 and M6 grid,
+fine enough that no 8.36 um macro falls between straps, with the M6 straps
+under the M8 lines so that the via stacks land. Vias from M6 to M8 land only on
+the M7 tracks that the block may use. Static IR drop stays within 2% of the
+supply on each rail, with 3.0 mW on each 64x256 or 256x64 macro and 1.2 mW on
+each other macro.
+
+Spare cells
+-----------
+
+Spare cells take 2% of the standard-cell area, in clusters on a grid no
+coarser than 28 um, plus a cluster at the midpoint of every macro edge over
+40 um long and a column of clusters down every channel narrower than 28 um, so
+that every point of the core lies within 20 um of each spare type. A cluster
+holds an inverter, a buffer, NAND2, NOR2, AND2, OR2, XOR2, AOI21, OAI21, a
+two-input multiplexer and a scan flop. Spare inputs are tied through M2 or
+above, so that a later change never touches M1. The spare scan flops are
+clocked from the nearest ungated clock leaf and sit on a scan chain from the A
+stepping on.
+
+The B stepping
+--------------
+
+The B stepping changes the A database in metal only, with at most 30 spare
+gates for each change. The A stepping already holds what each change needs.
+
+1. B adds NOT ``unpivoted_syndrome_zero`` as a term of ``step_enable``, so the
+   pass ends once every unpivoted row's residual bit is zero. The correction
+   and the flag do not change, only the latency falls: the columns left
+   unprocessed then have no one in any unpivoted row with a residual, and
+   would solve to zero.
+2. A carries ``fallback_used`` with every decode to the output stage, where it
+   counts fallback and flagged decodes. ``STATUS`` bit 2 is reserved and read
+   from a kept tie net (``status_reserved_bit``). B sets that bit from a spare
+   scan flop on ``flagged AND fallback_used`` and clears it by the bit's
+   write-one-to-clear strobe.
+
+A check in CI finds these hook nets by name in the synthesized A netlist.
