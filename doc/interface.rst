@@ -342,9 +342,9 @@ Macro windows
 
 A matrix write is staged. Each piece goes into a full-width staging register of
 its form, and the write of the last piece (7 for row form, 1 for column form)
-writes the whole staging register to the addressed word. Write every piece of
-a word, in any order that ends with the last one. A read returns the macro's
-word, never the staging register.
+writes the whole staging register to the addressed word and then clears it.
+Write the pieces that hold a one, in any order, and then the last piece, even
+when it is zero. A read returns the macro's word, never the staging register.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
