@@ -1,6 +1,6 @@
 // Simulation models of the kit cells that the RTL instantiates
 
-module ICGx1_ASAP7_75t_R (
+module ICGx1_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
