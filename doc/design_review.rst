@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. Each
+finding below held for the plan, which was then changed. The last column names
+the test or run that covers it and says whether it has run yet.
+
+Findings R1 to R12
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two patch-rounds whose last beats are 5 cycles apart both need the
+       array. The second waits 148 cycles for it, and a 16-patch burst reaches
+       about 2,400 cycles of latency.
+     - high
+     - Beat 4 is accepted only ``3N + 4`` cycles after the previous one, so
+       the array is always free in time. Latency is stated with ``pf_ready``
+       high.
+     - Bench runs ``burst`` and ``workload``, ``FIGURE latency_cycles`` at
+       most 240 (not yet run)
+   * - R2
+     - With the output stalled and four rounds in flight, round r+4 of a patch
+       maps to the slot of round r's undelivered correction and overwrites it.
+     - high
+     - Beat 4 waits until its slot was released by the earlier Z basis
+       ``pf_last``.
+     - Bench run ``stall`` (not yet run)
+   * - R3
+     - Sizing ``ELIM_ROWS`` by cell count alone can pick 63 or 64 rows, where
+       the grow and peel cap is shorter than the weight fetch.
+     - high
+     - ``ELIM_ROWS`` is limited to 32 to 52, and ``GROW_CAP`` is derived from
+       it so that the worst case stays under 240 cycles.
+     - Model rate sweep (runs/, model rates) and the worst-case latency of the
+       bench at the chosen setting (not yet run)
+   * - R4
+     - Columns of erased qubits only: a cycle c1-q1-c2-q2-c3-q3 with q1 erased
+       and a fault on q2 is flagged, and a capped growth that omits checks
+       touched by q1 sends a correction that lights them, unflagged.
+     - high
+     - Columns are every leftover support qubit; rows are every check that
+       they touch; every done check's parity is checked.
+     - Model tests and bench run ``array``, with the syndrome check on every
+       unflagged correction (not yet run)
+   * - R5
+     - A patch switched between configurations while its rounds are in
+       flight is peeled with one matrix and eliminated with the other.
+     - high
+     - Configuration and weight table are latched at beat 0. A write to a
+       configuration or table in use is refused with a sticky bit.
+     - Bench run ``config`` (not yet run)
+   * - R6
+     - B's stop term on a fixed-count sequencer hangs or runs on, and stale
+       pivot records give wrong corrections.
+     - high
+     - The sequencer ends the pass whenever ``step_enable`` falls, pivot
+       records clear at load, the solution is read by the row's recorded
+       pivot, and assembly takes a done handshake.
+     - Bench run ``array`` (a pass with nothing left after its first pivot);
+       the B patch under the full bench (B stepping, not built yet)
+   * - R7
+     - ``fallback_used`` has no load in A, so synthesis removes its storage.
+     - high
+     - A counts fallback and flagged decodes at the output stage, and a CI
+       check finds the hook nets in the netlist.
+     - Hook-net check in CI, seen to fail on a netlist without the nets (not
+       yet run)
+   * - R8
+     - A core reset in the cycle after the core acknowledged a register access
+       clears the read data, so the host sees a clean acknowledge with zero.
+     - high
+     - The core's acknowledge and read-data flops are cleared only while the
+       synchronized request is low.
+     - Bench reset runs, core reset in each cycle of a transfer (not yet run)
+   * - R9
+     - Ports stay open for two or three edges after a reset input falls.
+     - medium
+     - ``rd_ready``, ``pf_valid`` and ``reg_ack`` are gated by the
+       synchronized reset of their domain. The interface document states
+       what happens to a beat in the synchronizer window.
+     - Bench reset runs, each reset alone and both, mid-traffic, with an
+       access in the first cycle after each (not yet run)
+   * - R10
+     - With spare clusters at the corners only, the middle of a 20 um channel
+       between row-form macros is 23.4 um from every cluster.
+     - high
+     - A cluster at the midpoint of every macro edge over 40 um and a column
+       down every channel under 28 um; a script measures the coverage.
+     - Spare coverage script on the placed design (not yet built)
+   * - R11
+     - Hold into the fakeram inputs at FF needs thousands of hold buffers in
+       the pin channels, and the outline came out at 47%.
+     - medium
+     - Macro clock pins are placed about 50 ps ahead of their driving
+       registers, and the outline is sized from the first synthesis with the
+       hold buffers budgeted.
+     - Routed hold at FF with the hold-buffer count in runs/ (not yet run)
+   * - R12
+     - Sparse M5 straps cannot reach 8.36 um macros whose supply pins lie
+       under an M1 to M4 obstruction, and three straps over a 64x256 macro
+       drop about 32 mV.
+     - medium
+     - Each macro gets its own M5 and M6 grid, with M6 under the M8 lines.
+     - Static IR drop in sign-off at the stated macro powers, and its grid
+       check (not yet run)
+
+Second review
+-------------
+
+A second reading of the plan found four more cases. Each held for the plan
+as it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A lit check a and an unlit check b share qubit q. Growth stops with
+       the cluster {a, q, b}, peeling sets q and lights b, and b has no array
+       row, so the correction leaves unflagged with the wrong syndrome. A lit
+       check that growth never reached gives an unflagged zero correction.
+     - high
+     - Peeling checks the parity of every check whose support is fully
+       resolved, and a lit check outside the touched set flags the decode.
+     - Model tests and bench run ``array`` (not yet run)
+   * - S2
+     - ``unpivoted_syndrome_zero`` keeps the previous pass's value in the first
+       step, or is registered between a pivot's selection and its XOR, so
+       B's stop term ends the pass early with a wrong solution.
+     - high
+     - The register is held at 0 through the load and updated at the end of
+       each search cycle from the rows at the start of that step, so it can
+       only lag, which is safe.
+     - Unit test of the array and bench run ``array``; the B term under
+       simulation with the B patch (B stepping, not built yet)
+   * - S3
+     - A single fault on a boundary qubit that touches one check lights that
+       check alone. Growth that stops only on even clusters runs to its cap,
+       and the decode is flagged.
+     - high
+     - A lit check takes every qubit it touches at once, and peeling resolves
+       the boundary qubit.
+     - Model tests and bench run ``array`` (not yet run)
+   * - S4
+     - A keeps no setup reserve on ``step_enable``, so the gates that B adds
+       through spare cells up to 20 um away break 900 MHz at SS.
+     - medium
+     - The ``step_enable`` paths keep a 100 ps reserve at SS, reported by the
+       project's timing script.
+     - Timing script on the placed and routed design (not yet built)
