@@ -1,0 +1,139 @@
+#!/usr/bin/env python3
+"""Spare cell coverage and area share"""
+
+import argparse
+import glob
+import math
+import os
+import re
+import sys
+
+import numpy as np
+
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_(\w+)$")
+SPARE_TYPES = ["INVx1", "BUFx2", "NAND2xp5", "NOR2xp33", "AND2x2", "OR2x2",
+               "XOR2xp5", "AOI21xp5", "OAI21xp5", "AO22x1", "SDFHx1"]
+SKIPPED_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    classes = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and words[0] == "CLASS":
+                    classes[macro] = words[1]
+                elif macro and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes, classes
+
+
+def read_def(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    if not rows:
+        raise SystemExit("spare coverage: no ROW statements in the DEF")
+    x_low = min(int(r[0]) for r in rows) / units
+    y_low = min(int(r[1]) for r in rows) / units
+    x_high = max(int(r[0]) + int(r[2]) * int(r[4]) for r in rows) / units
+    row_height = 0.270
+    y_high = max(int(r[1]) for r in rows) / units + row_height
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise SystemExit("spare coverage: no COMPONENTS section in the DEF")
+    components = []
+    for entry in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name = match.group(1).replace("\\", "")
+            components.append((name, match.group(2), int(match.group(3)) / units,
+                               int(match.group(4)) / units, match.group(5)))
+    return (x_low, y_low, x_high, y_high), components
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--max-distance", type=float, default=20.0)
+    parser.add_argument("--min-share", type=float, default=2.0)
+    parser.add_argument("--step", type=float, default=1.0)
+    args = parser.parse_args()
+
+    lefs = args.lef
+    if not lefs:
+        platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+        lefs = glob.glob(os.path.join(platform, "*.lef"))
+    sizes, classes = read_lef_sizes(lefs)
+    (x_low, y_low, x_high, y_high), components = read_def(args.def_file)
+    print(f"spare coverage: core {x_high - x_low:.1f} x {y_high - y_low:.1f} um, {len(components)} placed instances")
+
+    # Sort spare cells by type and add up the areas
+    spare_centres = {kind: [] for kind in SPARE_TYPES}
+    spare_area = 0.0
+    cell_area = 0.0
+    missing = set()
+    for name, master, x, y, _orient in components:
+        if master not in sizes:
+            missing.add(master)
+            continue
+        width, height = sizes[master]
+        if classes.get(master) == "BLOCK" or SKIPPED_CELLS.match(master):
+            continue
+        match = SPARE_NAME.match(name)
+        if match:
+            spare_area += width * height
+            kind = match.group(3)
+            if kind in spare_centres:
+                spare_centres[kind].append((x + width / 2, y + height / 2))
+        else:
+            cell_area += width * height
+    if missing:
+        print(f"spare coverage: FAIL, no LEF size for {sorted(missing)}")
+        return 1
+
+    # Measure the distance from every core point to each spare type
+    xs = np.arange(x_low, x_high + 1e-9, args.step)
+    ys = np.arange(y_low, y_high + 1e-9, args.step)
+    grid_x, grid_y = np.meshgrid(xs, ys)
+    points = np.stack([grid_x.ravel(), grid_y.ravel()], axis=1)
+    failures = 0
+    for kind in SPARE_TYPES:
+        centres = np.array(spare_centres[kind])
+        if len(centres) == 0:
+            print(f"spare coverage: FAIL, no spare {kind}")
+            failures += 1
+            continue
+        nearest = np.full(len(points), np.inf)
+        for start in range(0, len(centres), 64):
+            block = centres[start:start + 64]
+            distance = np.sqrt(((points[:, None, :] - block[None, :, :]) ** 2).sum(axis=2)).min(axis=1)
+            nearest = np.minimum(nearest, distance)
+        worst = int(np.argmax(nearest))
+        verdict = "ok" if nearest[worst] <= args.max_distance else "FAIL"
+        if verdict == "FAIL":
+            failures += 1
+        print(f"spare coverage: {kind:9s} {len(centres):4d} cells, farthest point "
+              f"({points[worst][0]:.1f}, {points[worst][1]:.1f}) at {nearest[worst]:.1f} um  {verdict}")
+
+    share = 100.0 * spare_area / cell_area if cell_area > 0 else 0.0
+    verdict = "ok" if share >= args.min_share else "FAIL"
+    if verdict == "FAIL":
+        failures += 1
+    print(f"spare coverage: spare area {spare_area:.1f} um2, {share:.2f}% of {cell_area:.1f} um2 of cells  {verdict}")
+    print(f"spare coverage: {'PASS' if failures == 0 else 'FAIL'} ({failures} failed)")
+    return 0 if failures == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
