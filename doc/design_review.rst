@@ -23,9 +23,9 @@ Findings R1 to R12
        array. The second waits 148 cycles for it, and a 16-patch burst reaches
        about 2,400 cycles of latency.
      - high
-     - Beat 4 is accepted only ``3N + 4`` cycles after the previous one, so
-       the array is always free in time. Latency is stated with ``pf_ready``
-       high.
+     - Beat 4 is accepted only after a pacing interval (now 216 cycles, see
+       D1), so the lanes and the array are always free in time. Latency is
+       stated with ``pf_ready`` high.
      - Bench runs ``burst`` and ``workload``, ``FIGURE latency_cycles`` at
        most 240 (not yet run)
    * - R2
@@ -39,8 +39,9 @@ Findings R1 to R12
      - Sizing ``ELIM_ROWS`` by cell count alone can pick 63 or 64 rows, where
        the grow and peel cap is shorter than the weight fetch.
      - high
-     - ``ELIM_ROWS`` is limited to 32 to 52, and ``GROW_CAP`` is derived from
-       it so that the worst case stays under 240 cycles.
+     - ``ELIM_ROWS`` is limited to 32 to 52, and the cycle budget
+       ``GROW_CAP`` is derived from it so that the worst case stays under 240
+       cycles.
      - Model rate sweep (runs/, model rates) and the worst-case latency of the
        bench at the chosen setting (not yet run)
    * - R4
@@ -163,3 +164,28 @@ as it then stood.
      - The ``step_enable`` paths keep a 100 ps reserve at SS, reported by the
        project's timing script.
      - Timing script on the placed and routed design (not yet built)
+
+Changes after the first model runs
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan's fixed lane cap (68 cycles at 48 rows) flagged 33% of the
+       patch-rounds at the workload's error rates. Two separated faults in one
+       basis take about 70 lane cycles, while no decode came near the array's
+       48 columns.
+     - high
+     - The lanes and the array share one budget: a decode is flagged when the
+       later lane's cycles plus three per column pass ``220 - ceil(N/6)``.
+       The pacing interval grows to ``224 - ceil(N/6)`` (108 cycles a basis,
+       within the specification's 128).
+     - Model rate run before and after (runs/, model rates); bench runs
+       ``workload`` and ``burst`` for latency and throughput (not yet run)

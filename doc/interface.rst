@@ -195,8 +195,8 @@ payload. While the block is out of reset and ``CTRL.ENABLE`` is 1, beats 0 to 3
 and discarded beats are accepted at once. Beat 4 is accepted only when both
 hold:
 
-- at least ``3N + 4`` cycles (148 at 48 rows) have passed since the last
-  accepted beat 4, counted from the cycle of that transfer;
+- at least ``224 - ceil(N/6)`` cycles (216 at 48 rows) have passed since the
+  last accepted beat 4, counted from the cycle of that transfer;
 - the correction slot {round slot, patch} of this frame is free, that is the Z
   basis of the patch-round that used it before has transferred its ``pf_last``.
 
@@ -277,8 +277,9 @@ Addresses are 32-bit word addresses. Reset values apply at a core reset.
      - ``PARAM``
      - RO
      - see text
-     - bits 7:0 ``ELIM_ROWS``, bits 15:8 ``GROW_CAP``, bits 31:16 the pacing
-       interval ``3N + 4``
+     - bits 7:0 ``ELIM_ROWS``, bits 15:8 the cycle budget ``GROW_CAP``
+       (``220 - ceil(N/6)``), bits 31:16 the pacing interval
+       (``224 - ceil(N/6)``)
    * - 0x0002
      - ``CTRL``
      - RW

@@ -115,6 +115,9 @@ A lane holds its result from ``res_valid`` until ``bodkin_elim`` pulses
    * - ``res_columns``
      - 9
      - ``popcount(L)``
+   * - ``res_cycles``
+     - 8
+     - the lane's cycle count, at most ``GROW_CAP``
    * - ``res_rows``
      - 7
      - rows listed, up to 64
@@ -133,7 +136,9 @@ A lane holds its result from ``res_valid`` until ``bodkin_elim`` pulses
 
 When the list would pass ``N`` entries, the lane keeps counting in
 ``res_rows`` and drops the extra entries. The array flags that case as
-overflow.
+overflow. At the hand-over the array also flags a decode whose later
+``res_cycles`` plus three times the columns of both lanes passes
+``GROW_CAP``.
 
 Column stream
 -------------

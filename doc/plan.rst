@@ -199,10 +199,13 @@ holds:
      - inconsistent
    * - A done check with its residual bit set, in either lane
      - inconsistent
-   * - A lane that reaches its cycle cap ``GROW_CAP`` (see `Latency`_)
+   * - A lane whose cycle count passes ``GROW_CAP`` (see `Latency`_)
      - overflow
    * - More than ``ELIM_ROWS`` rows, or more than ``ELIM_ROWS`` columns, over
        both lanes
+     - overflow
+   * - The later lane's cycle count plus three cycles for every column over
+       both lanes passes ``GROW_CAP``
      - overflow
    * - An unpivoted array row with its residual bit set
      - inconsistent
@@ -234,78 +237,74 @@ later of its count and 35.
 Choosing ``ELIM_ROWS``
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``ELIM_ROWS`` is the sizing parameter. The customer accepts 32 to 64 rows.
-Every added row takes cycles from the lanes (see `Latency`_), and the design
-allows 32 to 52 rows so that the lanes keep at least 55 cycles, enough for two
-separated faults. The value is set once, after the first synthesis, to the setting whose
-cell count comes nearest 50,000. The reference model reports the flag and
-overflow rates at that setting (runs/).
+``ELIM_ROWS`` is the sizing parameter. The customer accepts 32 to 64 rows. It
+bounds the rows and columns that a decode may leave for the array, and the
+array's time comes out of the same cycle budget as the lanes' (see
+`Latency`_). The design allows 32 to 52 rows, so that a decode that fills the
+array still leaves the lanes at least 55 cycles. The value is set once, after
+the first synthesis, to the setting whose cell count comes nearest 50,000. The
+reference model reports the flag and overflow rates at that setting (runs/).
 
 Latency
 -------
 
 Latency counts from the cycle in which the last beat of a patch-round is
 accepted to the first beat of each basis at ``pf_data``, with ``pf_ready``
-held high. The worst case, with ``N = ELIM_ROWS``:
+held high. With ``N = ELIM_ROWS``, ``S = ceil(N/6)``, ``L`` the later lane's
+cycle count and ``C`` the columns over both lanes:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Cycles
-     - At N = 48
    * - Ingest, last beat to lane start
      - 3
-     - 3
-   * - Grow and peel, both lanes in parallel (``GROW_CAP``)
-     - min(220 - 3N - ceil(N/6), 2N + 1)
-     - 68
+   * - Grow and peel, both lanes in parallel
+     - L
    * - Hand-over to the array
      - 1
-     - 1
    * - Load, one column a cycle, plus the read latency
-     - N + 2
-     - 50
+     - C + 2
    * - Elimination, two cycles a column
-     - 2N
-     - 96
+     - 2C
    * - Final flag update and copy to assembly
      - 1
-     - 1
    * - Scatter of the solution, six rows a cycle
-     - ceil(N/6)
-     - 8
+     - S
    * - Correction write, macro read and first beat
-     - 4
      - 4
    * - Z basis behind X
      - 4
-     - 4
    * - Total, Z basis
-     - 235
-     - 235
+     - L + 3C + 15 + S
 
-``GROW_CAP`` is derived from ``ELIM_ROWS`` by that formula, so the worst case
-stays at 235 cycles, five under the specification's 240, for every allowed
-setting. Each added row costs three cycles of the array and about one of the
-scatter, which the cap gives back. The second term keeps a lane and the array load
-that reads its column macro within the pacing interval below. It binds at 42
-rows and fewer.
+The lanes and the array share one budget, ``GROW_CAP = 220 - S`` (212 at 48
+rows). A lane stops when its count passes ``GROW_CAP``, and a decode whose
+``L + 3C`` passes it is flagged as overflow before the array starts. The worst
+case therefore stays at 235 cycles, five under the specification's 240, for
+every allowed setting. A decode that leaves few columns gives the lanes most
+of the budget, and one that fills the array leaves them ``GROW_CAP - 3N``.
+
+The first plan gave the lanes a fixed cap of ``220 - 3N - S`` (68 cycles at 48
+rows) and kept the full array time in reserve. The reference model showed that
+this cap flagged 33% of the patch-rounds at the workload's error rates, while
+no decode came near the array's size (runs/, model rates). The shared budget
+spends the array's unused time on the lanes.
 
 Throughput and pacing
 ---------------------
 
-The array is busy for at most ``3N + 4`` cycles a patch-round: the hand-over,
-the load with its read latency, the steps, and the final update with the copy
-to assembly. That is 148 cycles at 48 rows. Ingest therefore accepts the last beat of a patch-round only when at
-least ``3N + 4`` cycles have passed since the last beat that it accepted
-before, so no patch-round waits for the array after its last beat. The lanes
-take at most ``GROW_CAP`` cycles, fewer than ``3N + 4``, and the scatter and
-output run after the array, so none of them limits the rate.
+A patch-round holds its lanes for at most ``L + C + 4`` cycles (the lanes, the
+hand-over and the load that reads their column macros), which the budget keeps
+within ``224 - S``, and the array for at most ``3N + 4``. Ingest therefore
+accepts the last beat of a patch-round only when at least ``224 - S`` cycles
+(216 at 48 rows) have passed since the last beat that it accepted before, so no
+patch-round waits for the lanes or the array after its last beat.
 
 The specification's throughput is one basis per 128 cycles. With the paced
-input the block sustains one patch-round, two bases, per ``3N + 4`` cycles:
-one basis per 74 cycles at 48 rows. The sustained workload run of the
+input the block sustains one patch-round, two bases, per ``224 - S`` cycles:
+one basis per 108 cycles at 48 rows. The sustained workload run of the
 testbench measures it as ``FIGURE cycles_per_basis``.
 
 The round buffer and the correction macros hold four rounds of 16 patches.
