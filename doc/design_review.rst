@@ -184,7 +184,8 @@ Changes after the first model runs
        48 columns.
      - high
      - The lanes and the array share one budget: a decode is flagged when the
-       later lane's cycles plus three per column pass ``220 - ceil(N/6)``.
+       later lane's cycles plus two per column pass ``220 - N - ceil(N/6)``
+       (164 at 48 rows).
        The pacing interval grows to ``224 - ceil(N/6)`` (108 cycles a basis,
        within the specification's 128).
      - Model rate run before and after (runs/, model rates); bench runs

@@ -278,7 +278,7 @@ Addresses are 32-bit word addresses. Reset values apply at a core reset.
      - RO
      - see text
      - bits 7:0 ``ELIM_ROWS``, bits 15:8 the cycle budget ``GROW_CAP``
-       (``220 - ceil(N/6)``), bits 31:16 the pacing interval
+       (``220 - N - ceil(N/6)``), bits 31:16 the pacing interval
        (``224 - ceil(N/6)``)
    * - 0x0002
      - ``CTRL``

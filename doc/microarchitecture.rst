@@ -137,7 +137,7 @@ A lane holds its result from ``res_valid`` until ``bodkin_elim`` pulses
 When the list would pass ``N`` entries, the lane keeps counting in
 ``res_rows`` and drops the extra entries. The array flags that case as
 overflow. At the hand-over the array also flags a decode whose later
-``res_cycles`` plus three times the columns of both lanes passes
+``res_cycles`` plus twice the columns of both lanes passes
 ``GROW_CAP``.
 
 Column stream

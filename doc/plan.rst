@@ -204,7 +204,7 @@ holds:
    * - More than ``ELIM_ROWS`` rows, or more than ``ELIM_ROWS`` columns, over
        both lanes
      - overflow
-   * - The later lane's cycle count plus three cycles for every column over
+   * - The later lane's cycle count plus two cycles for every column over
        both lanes passes ``GROW_CAP``
      - overflow
    * - An unpivoted array row with its residual bit set
@@ -241,7 +241,8 @@ Choosing ``ELIM_ROWS``
 bounds the rows and columns that a decode may leave for the array, and the
 array's time comes out of the same cycle budget as the lanes' (see
 `Latency`_). The design allows 32 to 52 rows, so that a decode that fills the
-array still leaves the lanes at least 55 cycles. The value is set once, after
+array still leaves the lanes at least 55 cycles (``GROW_CAP - 2N`` at 52
+rows). The value is set once, after
 the first synthesis, to the setting whose cell count comes nearest 50,000. The
 reference model reports the flag and overflow rates at that setting (runs/).
 
@@ -264,8 +265,8 @@ cycle count and ``C`` the columns over both lanes:
      - L
    * - Hand-over to the array
      - 1
-   * - Load, one column a cycle, plus the read latency
-     - C + 2
+   * - Load, shifted through the whole array, plus the read latency
+     - N + 2
    * - Elimination, two cycles a column
      - 2C
    * - Final flag update and copy to assembly
@@ -277,14 +278,17 @@ cycle count and ``C`` the columns over both lanes:
    * - Z basis behind X
      - 4
    * - Total, Z basis
-     - L + 3C + 15 + S
+     - L + 2C + N + 15 + S
 
-The lanes and the array share one budget, ``GROW_CAP = 220 - S`` (212 at 48
-rows). A lane stops when its count passes ``GROW_CAP``, and a decode whose
-``L + 3C`` passes it is flagged as overflow before the array starts. The worst
-case therefore stays at 235 cycles, five under the specification's 240, for
-every allowed setting. A decode that leaves few columns gives the lanes most
-of the budget, and one that fills the array leaves them ``GROW_CAP - 3N``.
+The columns enter at the far end of the array and shift to the window's head,
+so the load takes ``N + 2`` cycles whatever the column count, and a pass only
+runs when at least one column is left. The lanes and the array share one
+budget, ``GROW_CAP = 220 - N - S`` (164 at 48 rows). A lane stops when its
+count passes ``GROW_CAP``, and a decode whose ``L + 2C`` passes it is flagged
+as overflow before the array starts. The worst case therefore stays at 235
+cycles, five under the specification's 240, for every allowed setting. A
+decode that leaves few columns gives the lanes most of the budget, and one
+that fills the array leaves them ``GROW_CAP - 2N``.
 
 The first plan gave the lanes a fixed cap of ``220 - 3N - S`` (68 cycles at 48
 rows) and kept the full array time in reserve. The reference model showed that
@@ -295,9 +299,9 @@ spends the array's unused time on the lanes.
 Throughput and pacing
 ---------------------
 
-A patch-round holds its lanes for at most ``L + C + 4`` cycles (the lanes, the
+A patch-round holds its lanes for at most ``L + N + 3`` cycles (the lanes, the
 hand-over and the load that reads their column macros), which the budget keeps
-within ``224 - S``, and the array for at most ``3N + 4``. Ingest therefore
+within ``223 - S``, and the array for at most ``3N + 4``. Ingest therefore
 accepts the last beat of a patch-round only when at least ``224 - S`` cycles
 (216 at 48 rows) have passed since the last beat that it accepted before, so no
 patch-round waits for the lanes or the array after its last beat.
