@@ -10,6 +10,7 @@ module bodkin_elim #(
   input  logic                       res_valid_x,
   input  logic                       res_flag_x,
   input  logic [8:0]                 res_columns_x,
+  input  logic [7:0]                 res_cycles_x,
   input  logic [6:0]                 res_rows_x,
   input  logic [ELIM_ROWS*6-1:0]     res_row_check_x,
   input  logic [ELIM_ROWS-1:0]       res_row_residual_x,
@@ -24,6 +25,7 @@ module bodkin_elim #(
   input  logic                       res_valid_z,
   input  logic                       res_flag_z,
   input  logic [8:0]                 res_columns_z,
+  input  logic [7:0]                 res_cycles_z,
   input  logic [6:0]                 res_rows_z,
   input  logic [ELIM_ROWS*6-1:0]     res_row_check_z,
   input  logic [ELIM_ROWS-1:0]       res_row_residual_z,
@@ -57,6 +59,7 @@ module bodkin_elim #(
 
   localparam int N = ELIM_ROWS;
   localparam int COUNT_BITS = $clog2(ELIM_ROWS + 1);
+  localparam int GROW_CAP = 220 - ELIM_ROWS - (ELIM_ROWS + 5) / 6;
 
   // Decide the hand-over
   logic                  busy;
@@ -65,6 +68,8 @@ module bodkin_elim #(
   logic                  handover;
   logic [7:0]            row_total;
   logic [9:0]            column_total;
+  logic [7:0]            later_cycles;
+  logic [10:0]           budget_total;
   logic                  flagged;
   logic                  pass;
   logic                  start_x;
@@ -73,7 +78,12 @@ module bodkin_elim #(
   assign handover = res_valid_x & res_valid_z & ~busy & ~draining_x & ~draining_z;
   assign row_total = {1'b0, res_rows_x} + {1'b0, res_rows_z};
   assign column_total = {1'b0, res_columns_x} + {1'b0, res_columns_z};
-  assign flagged = res_flag_x | res_flag_z | (row_total > 8'(N)) | (column_total > 10'(N));
+  assign later_cycles = (res_cycles_x > res_cycles_z) ? res_cycles_x : res_cycles_z;
+  assign budget_total = {3'b000, later_cycles} + {column_total, 1'b0};
+
+  // Flag a decode whose lanes and array together would pass the cycle budget
+  assign flagged = res_flag_x | res_flag_z | (row_total > 8'(N)) | (column_total > 10'(N))
+                 | (budget_total > 11'(GROW_CAP));
   assign pass = ~flagged & (column_total != 10'd0);
   assign start_x = pass & (res_columns_x != 9'd0);
   assign start_z = pass & (res_columns_z != 9'd0);

@@ -20,7 +20,7 @@ module ICGx1_ASAP7_75t_L (
 
 endmodule
 
-module TIELOx1_ASAP7_75t_R (
+module TIELOx1_ASAP7_75t_L (
   output logic L
 );
 
