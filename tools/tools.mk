@@ -1,0 +1,91 @@
+# Tool commands and their rules
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOOLS_ROOT := $(abspath $(TOOLS_DIR)/..)
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+
+SYNTH_EXE ?= $(shell command -v gatesyn)
+PNR_EXE ?= $(shell command -v laypnr)
+SIM_EXE ?= $(shell command -v poppy)
+EQUIV_EXE ?= $(shell command -v eqcheck)
+
+TOOL_THREADS ?= 8
+KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+KIT_MACROS = fakeram7_64x256 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
+
+RTL_SOURCES = $(sort $(wildcard $(TOOLS_ROOT)/rtl/*.sv))
+MACRO_MODELS = $(sort $(wildcard $(TOOLS_ROOT)/rtl/macros/*.sv))
+
+# Synthesis
+SYNTH_DIR ?= $(TOOLS_ROOT)/build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/bodkin_dec.v
+
+$(SYNTH_NETLIST): $(RTL_SOURCES) $(MACRO_MODELS) $(TOOLS_ROOT)/flow/sdc/bodkin_dec.sdc $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	test -s $@
+
+# Equivalence of a placed netlist with the RTL
+EQUIV_DIR ?= $(TOOLS_ROOT)/build/equiv
+EQUIV_DEF ?=
+EQUIV_BUDGET_S ?= 900
+EQUIV_LIBS = $(strip $(foreach flavour,LVT RVT SLVT, \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz) \
+  $(foreach macro,$(KIT_MACROS),$(KIT_LIB_DIR)/$(macro).lib))
+EQUIV_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,$(KIT_MACROS),$(KIT_LEF_DIR)/$(macro).lef)
+equiv_blank :=
+equiv_space := $(equiv_blank) $(equiv_blank)
+equiv_comma := ,
+EQUIV_LIB_LIST = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(EQUIV_LIBS))
+
+.PHONY: equiv-reference equiv-netlist equiv-run
+
+# RTL reference without the scan outputs, and the stages of synthesis as hints
+equiv-reference: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/ref.v.boxes $(EQUIV_DIR)/in/stages
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_EXE) ref --top bodkin_dec $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  $(addprefix --blackbox ,$(KIT_MACROS)) --remove-port scan_out --threads $(TOOL_THREADS) \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_SOURCES) $(MACRO_MODELS)
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+
+# Placed netlist without the scan outputs
+equiv-netlist:
+	test -n "$(EQUIV_DEF)" && test -s "$(EQUIV_DEF)"
+	mkdir -p $(EQUIV_DIR)/in
+	EQUIV_DEF=$(EQUIV_DEF) EQUIV_LEFS="$(EQUIV_LEFS)" EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v \
+	  $(PNR_EXE) -exit -no_init $(TOOLS_DIR)/equiv_netlist.tcl 2>&1 | tee $(EQUIV_DIR)/netlist.log
+	test -s $(EQUIV_DIR)/in/net.v
+
+# The checker refuses inputs in its own folder and paths through links, so it runs in the real
+# folder with its inputs one level below. Two clocks need the control rule off.
+equiv-run:
+	cd $$(realpath $(EQUIV_DIR)) && rm -f job.yaml report.json eqcheck.log && \
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'bodkin_dec'" \
+	  "verilog_design2_top: 'bodkin_dec'" \
+	  "liberty_files: [$(EQUIV_LIB_LIST)]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk', 'reg_clk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(TOOL_THREADS)" \
+	  "budget_wall_s: $(EQUIV_BUDGET_S)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > job.yaml && \
+	$(EQUIV_EXE) --config job.yaml
