@@ -1,0 +1,47 @@
+# BODKIN-DEC build
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+include $(PROJECT_ROOT)/tools/tools.mk
+include $(PROJECT_ROOT)/flow/flow.mk
+
+SIGNOFF_CONFIG = signoff/bodkin_dec.toml
+PLACED_DEF = $(FLOW_WORK)/placed.def
+
+.PHONY: lint bench synth place equiv early check signoff
+
+# RTL lint, with the macro models and kit cell models as libraries
+lint:
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --top-module bodkin_dec $(RTL_SOURCES) \
+	  $(addprefix -v ,$(MACRO_MODELS) $(PROJECT_ROOT)/tb/cells/asap7_cells.sv)
+
+# Testbench on the RTL, every run of the design's bench
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+synth: $(SYNTH_NETLIST)
+
+# Floorplan, scan and placement, then the placed DEF
+place: synth
+	$(MAKE) flow-floorplan
+	$(MAKE) flow-place
+	$(MAKE) flow-placed-def
+
+# Equivalence of the placed, scan-stitched netlist with the RTL
+equiv:
+	$(MAKE) equiv-reference
+	$(MAKE) equiv-netlist EQUIV_DEF=$(PLACED_DEF)
+	$(MAKE) equiv-run
+
+# Constraints and taps of the placed design in every mode
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# Hook nets of the B stepping, and the floorplan of the placed design
+check: synth
+	python3 scripts/check_hook_nets.py $(SYNTH_NETLIST)
+	python3 tests/scripts/test_check_hook_nets.py
+	$(MAKE) flow-check
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
