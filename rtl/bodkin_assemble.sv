@@ -487,9 +487,18 @@ module bodkin_assemble #(
     corr_rdata <= corr_basis ? rdata_z : rdata_x;
   end
 
+  // Start the checks once reset has acted, since the state before it is arbitrary
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check the spacing and depth that the slots guarantee
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_on) begin
       assert (!(asm_valid && cap_full && !take));
       assert (stage_free == (~sc_busy | write));
       assert (!(store && (queue_count == 7'd64)));

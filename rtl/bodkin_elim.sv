@@ -447,9 +447,18 @@ module bodkin_elim #(
   assign asm_hit = residual & pivoted;
   assign asm_qubit = qubit;
 
+  // Start the checks once reset has acted, since the state before it is arbitrary
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check the column stream protocol
-  assert property (@(posedge clk) disable iff (reset) !(col_valid_x && col_valid_z));
-  assert property (@(posedge clk) disable iff (reset) !col_valid_x || (streaming_x && load_shift && !z_selected));
-  assert property (@(posedge clk) disable iff (reset) !col_valid_z || (streaming_z && load_shift && z_selected));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_on !== 1'b1) !(col_valid_x && col_valid_z));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_on !== 1'b1) !col_valid_x || (streaming_x && load_shift && !z_selected));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_on !== 1'b1) !col_valid_z || (streaming_z && load_shift && z_selected));
 
 endmodule

@@ -412,9 +412,18 @@ module bodkin_ingest #(
 
   assign start_erasure = {start_erasure_high, start_erasure_low};
 
+  // Start the checks once reset has acted, since the state before it is arbitrary
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check the sequencing that pacing guarantees
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_on) begin
       assert (!(frame_done && (job_wait || read_stage)));
     end
   end

@@ -784,9 +784,18 @@ module bodkin_lane #(
     end
   end
 
+  // Start the checks once reset has acted, since the state before it is arbitrary
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check the protocol
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_on) begin
       start_when_idle: assert (!lane_start || idle);
       stream_when_held: assert (!col_start || (res_valid && !weight_valid1));
       release_when_held: assert (!\release || res_valid);

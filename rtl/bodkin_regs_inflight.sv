@@ -24,9 +24,18 @@ module bodkin_regs_inflight #(
 
   assign active = count != '0;
 
+  // Start the checks once reset has acted, since the state before it is arbitrary
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check that no round ends without a start
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_on) begin
       assert (count != '0 || !(drop || done) || (add && !(drop && done)));
     end
   end
