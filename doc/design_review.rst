@@ -23,7 +23,7 @@ Findings R1 to R12
        array. The second waits 148 cycles for it, and a 16-patch burst reaches
        about 2,400 cycles of latency.
      - high
-     - Beat 4 is accepted only after a pacing interval (now 216 cycles, see
+     - Beat 4 is accepted only after a pacing interval (218 cycles at the chosen 32 rows, see
        D1), so the lanes and the array are always free in time. Latency is
        stated with ``pf_ready`` high.
      - Bench runs ``burst`` and ``workload``, ``FIGURE latency_cycles`` at
@@ -185,8 +185,8 @@ Changes after the first model runs
      - high
      - The lanes and the array share one budget: a decode is flagged when the
        later lane's cycles plus two per column pass ``220 - N - ceil(N/6)``
-       (164 at 48 rows).
-       The pacing interval grows to ``224 - ceil(N/6)`` (108 cycles a basis,
+       (182 at the chosen 32 rows). The pacing interval grows to
+       ``224 - ceil(N/6)`` (109 cycles a basis at 32 rows,
        within the specification's 128).
      - Model rate run before and after (runs/, model rates); bench runs
        ``workload`` and ``burst`` for latency and throughput (not yet run)

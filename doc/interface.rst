@@ -195,7 +195,7 @@ payload. While the block is out of reset and ``CTRL.ENABLE`` is 1, beats 0 to 3
 and discarded beats are accepted at once. Beat 4 is accepted only when both
 hold:
 
-- at least ``224 - ceil(N/6)`` cycles (216 at 48 rows) have passed since the
+- at least ``224 - ceil(N/6)`` cycles (218 at 32 rows, the chosen setting) have passed since the
   last accepted beat 4, counted from the cycle of that transfer;
 - the correction slot {round slot, patch} of this frame is free, that is the Z
   basis of the patch-round that used it before has transferred its ``pf_last``.

@@ -244,7 +244,9 @@ array's time comes out of the same cycle budget as the lanes' (see
 array still leaves the lanes at least 55 cycles (``GROW_CAP - 2N`` at 52
 rows). The value is set once, after
 the first synthesis, to the setting whose cell count comes nearest 50,000. The
-reference model reports the flag and overflow rates at that setting (runs/).
+first synthesis gave 49,182 cells at 32 rows and 51,013 at 36 (runs/, ELIM_ROWS
+choice), so ``ELIM_ROWS`` is 32. At 32 rows the reference model flags 0.68% of
+the patch-rounds at the workload's error rates (runs/, model rates).
 
 Latency
 -------
@@ -283,7 +285,7 @@ cycle count and ``C`` the columns over both lanes:
 The columns enter at the far end of the array and shift to the window's head,
 so the load takes ``N + 2`` cycles whatever the column count, and a pass only
 runs when at least one column is left. The lanes and the array share one
-budget, ``GROW_CAP = 220 - N - S`` (164 at 48 rows). A lane stops when its
+budget, ``GROW_CAP = 220 - N - S`` (182 at the chosen 32 rows). A lane stops when its
 count passes ``GROW_CAP``, and a decode whose ``L + 2C`` passes it is flagged
 as overflow before the array starts. The worst case therefore stays at 235
 cycles, five under the specification's 240, for every allowed setting. A
@@ -303,12 +305,12 @@ A patch-round holds its lanes for at most ``L + N + 3`` cycles (the lanes, the
 hand-over and the load that reads their column macros), which the budget keeps
 within ``223 - S``, and the array for at most ``3N + 4``. Ingest therefore
 accepts the last beat of a patch-round only when at least ``224 - S`` cycles
-(216 at 48 rows) have passed since the last beat that it accepted before, so no
+(218 at 32 rows) have passed since the last beat that it accepted before, so no
 patch-round waits for the lanes or the array after its last beat.
 
 The specification's throughput is one basis per 128 cycles. With the paced
 input the block sustains one patch-round, two bases, per ``224 - S`` cycles:
-one basis per 108 cycles at 48 rows. The sustained workload run of the
+one basis per 109 cycles at 32 rows. The sustained workload run of the
 testbench measures it as ``FIGURE cycles_per_basis``.
 
 The round buffer and the correction macros hold four rounds of 16 patches.

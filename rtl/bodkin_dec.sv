@@ -1,7 +1,7 @@
 // BODKIN-DEC decoder slice
 
 module bodkin_dec #(
-  parameter int ELIM_ROWS = 48
+  parameter int ELIM_ROWS = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,

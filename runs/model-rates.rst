@@ -177,17 +177,18 @@ setting, and at 6% / 0.6% the median decode needs 142 of them.
 Setting used by the block
 -------------------------
 
-To be filled at the first synthesis, when ``ELIM_ROWS`` is chosen by cell
-count. Until then the test cases are generated for 48 rows, and they must be
-generated again for the chosen setting.
+The first synthesis chose 32 rows, the setting nearest 50,000 cells (runs/,
+ELIM_ROWS choice). The test cases are generated for it
+(``python3 model/gen_cases.py --elim-rows 32``).
 
 ==================  ===============
 Item                Value
 ==================  ===============
-``ELIM_ROWS``       to be filled
-``GROW_CAP``        to be filled
-Flagged, workload   to be filled
-Array used          to be filled
+``ELIM_ROWS``       32
+``GROW_CAP``        182
+Pacing interval     218 cycles
+Flagged, workload   0.68%
+Array used          63.84%
 ==================  ===============
 
 Not checked

@@ -6,7 +6,7 @@ module bodkin_tb;
   timeprecision 1ps;
 
   // Block constants
-  localparam int ELIM_ROWS = 48;
+  localparam int ELIM_ROWS = 32;
   localparam int SCATTER_CYCLES = (ELIM_ROWS + 5) / 6;
   localparam int GROW_CAP = 220 - ELIM_ROWS - SCATTER_CYCLES;
   localparam int PACING = 224 - SCATTER_CYCLES;
