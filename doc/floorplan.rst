@@ -24,7 +24,7 @@ twin (``DFFHQNx1`` as ``SDFHx1``, and so on). The core is then::
     height    = core area / width, in whole rows (0.27 um)
 
 The die adds a margin of 2.16 um on every side, which holds the pins. The 18
-macros take 14,252.3 um2. For the synthesized netlist of 58,458 cells the step
+macros take 14,252.3 um2. For the synthesized netlist of 58,533 cells the step
 reports:
 
 .. list-table::
@@ -33,18 +33,19 @@ reports:
    * - Figure
      - Value
    * - Standard cells after scan
-     - 9,550.7 um2 (14,007 plain flops counted as scan flops)
+     - 9,555.1 um2 (14,007 plain flops counted as scan flops)
    * - Macros
      - 14,252.3 um2
    * - Core
-     - 278.586 x 185.760 um
+     - 278.640 x 185.760 um
    * - Die
-     - 282.906 x 190.080 um
+     - 282.960 x 190.080 um
    * - Utilization at the start
      - 46.00%
 
-The outline is remade whenever the netlist changes, and ``outline.log`` in the
-run folder holds the figures of each run.
+Each floorplan run copies the netlist into its folder (``netlist.v``) and
+remakes the outline when that copy is newer, so a synthesis that lands during
+a run does not change it. ``outline.log`` in the run folder holds the figures.
 
 Channels
 --------
@@ -157,16 +158,19 @@ At 3:2 and 46% that width needs at least 6,250 um2 of standard cells after
 scan. With a smaller netlist the script stops and says how much width is
 missing.
 
-The elimination array is placed in a region on the mid-line, from the pin
-window's east edge to 4 um short of the corner macros, over 80% of the height
-between the bands. The region holds the ``u_elim`` registers and the unnamed
-logic that feeds them, traced back to registers, ports and macros, because
-synthesis keeps hierarchical names on registers only. Other cells stay out of
-it. Without the region the placer spreads the array's registers over 130 um,
-with their centre 20 um north of the mid-line. With it they sit within 35 um
-of the mid-line, and the wire length grows by 6 to 9%. The worst setup slack
-at the slow corner after placement rose from -1.9 ps to +34.0 ps on an earlier
-netlist and fell from +223.9 ps to +190.6 ps on the present one.
+The elimination array is placed in a square region on the mid-line, centred
+between the pin window's east edge and the corner channel, and sized for the
+array's cells at a density of 0.6. The region holds the ``u_elim`` registers
+and the unnamed logic that feeds them, traced back to registers, ports and
+macros, because synthesis keeps hierarchical names on registers only. On the
+present netlist that is 4,358 registers and 12,307 other cells, 2,860 um2, in
+a region 69 um on a side. Other cells stay out of it. Without the region the
+placer spreads the array's registers over 130 um, with their centre 23 um
+north of the mid-line. With it they lie within 30 um of the mid-line, the
+worst setup slack after placement is the same, and the wire length grows by
+5%. A region over the whole free width between the window and the corner
+channel cost 220 ps of slack on a port path, because it pushed assembly's
+logic away from the east pins.
 
 Keep-outs and taps
 ------------------
@@ -174,9 +178,8 @@ Keep-outs and taps
 Rows are cut 2 um from every macro edge, which is the macros' keep-out, and
 row pieces under 14 um are dropped. Tap cells are placed every 25 um along the
 rows, under the 30 um that sign-off allows. Placement runs at a target density
-of 0.55. After placement the row-form channels are filled to 10% (north) and
-25% (south), well below that density, so no placement blockage is set in
-them.
+of 0.55. After placement the row-form channels are filled to 8% (north) and
+38% (south), below that density, so no placement blockage is set in them.
 
 Pins
 ----
@@ -259,11 +262,11 @@ free tracks alone.
 The pitches come from the drop. With the stock 5.4 um core straps and a mesh
 every 10.8 um, a static analysis of the placed block (typical corner, 10%
 input activity, 118 mW, the mesh fed along all its M9 straps) found 4.6% at the
-register files and 2.8% under a strong buffer between two straps. The present
-grid gives 1.6% on both nets. The denser grid takes 14% of the M5 and M6
-routing resources. Global routing of the placed block used 27% of the tracks,
-and 76 grid edges, 0.2% of the die, went past the derated capacity with free
-tracks left on every one.
+register files and 2.8% under a strong buffer between two straps. The same
+analysis of the present placement (112 mW) gives 1.5% on VDD and 1.4% on VSS. The denser grid takes 14% of the M5
+and M6 routing resources. Global routing of the placed block used 26% of the
+tracks, and 236 grid edges, 0.2% of the die, went past the derated capacity
+with free tracks left on every one.
 
 After the grid is built, a check confirms that every M6 strap lies under an M8
 line and that no M7 supply shape reaches a reserved track, and the floorplan
@@ -317,7 +320,7 @@ run's ``results`` folder.
      - ``placed_timing.rpt``: setup WNS, TNS and the worst paths at the slow
        corner
    * - ``flow-placed-image``
-     - ``placed.png``, the placed layout without rails and mesh
+     - ``placed.png``, the placed layout without the rails and the grid above M5
    * - ``flow-check``
      - the floorplan checks below
    * - ``flow-early``

@@ -30,10 +30,32 @@ proc inside_macro {x y macros margin} {
   foreach macro $macros {
     set box [$macro getBBox]
     if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
-      return 1
+      return $macro
     }
   }
-  return 0
+  return ""
+}
+
+# Move a point that falls on a macro to the nearest free spot beside it
+proc clear_of_macros {x y macros margin core} {
+  set macro [inside_macro $x $y $macros $margin]
+  if {$macro eq ""} {
+    return [list $x $y]
+  }
+  set box [$macro getBBox]
+  set candidates [list \
+    [list [expr {$x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin}] $y] \
+    [list [expr {[$box xMax] - $x + $margin}] [expr {[$box xMax] + $margin}] $y] \
+    [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
+    [list [expr {[$box yMax] - $y + $margin}] $x [expr {[$box yMax] + $margin}]]]
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance new_x new_y
+    if {$new_x > [$core xMin] && $new_x < [$core xMax] && $new_y > [$core yMin] && $new_y < [$core yMax]
+        && [inside_macro $new_x $new_y $macros $margin] eq ""} {
+      return [list $new_x $new_y]
+    }
+  }
+  return {}
 }
 
 # Grid points clear of the macros, spread evenly over the core
@@ -46,8 +68,9 @@ for {set row 0} {$row < $rows} {incr row} {
   set y [expr {[$core yMin] + int(($row + 0.5) * [$core dy] / $rows)}]
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {[$core xMin] + int(($column + 0.5) * [$core dx] / $columns)}]
-    if {![inside_macro $x $y $macros $clearance]} {
-      lappend points [list $x $y]
+    set point [clear_of_macros $x $y $macros $clearance $core]
+    if {$point ne {}} {
+      lappend points $point
     }
   }
 }
@@ -69,7 +92,7 @@ foreach macro $macros {
   }
   foreach point $candidates {
     lassign $point x y
-    if {$x > [$core xMin] && $x < [$core xMax] && $y > [$core yMin] && $y < [$core yMax] && ![inside_macro $x $y $macros 0]} {
+    if {$x > [$core xMin] && $x < [$core xMax] && $y > [$core yMin] && $y < [$core yMax] && [inside_macro $x $y $macros 0] eq ""} {
       lappend points $point
     }
   }

@@ -1,0 +1,65 @@
+# Floorplan and placement runs
+
+FLOW_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_MK_ROOT := $(abspath $(FLOW_MK_DIR)/..)
+
+# One folder per run under build/flow
+FLOW_RUN ?= main
+FLOW_WORK = $(FLOW_MK_ROOT)/build/flow/$(FLOW_RUN)
+FLOW_NETLIST ?= $(FLOW_MK_ROOT)/build/synth/bodkin_dec.v
+FLOW_SDC ?= $(FLOW_MK_ROOT)/flow/sdc/bodkin_dec.sdc
+FLOW_THREADS ?= 8
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/bodkin_dec/base
+
+# The stock flow, with its own synthesis skipped, on the run's copy of the netlist, so that a
+# new synthesis does not change a run under way
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_MK_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
+  FLOW_NETLIST=$(FLOW_WORK)/netlist.v FLOW_SDC=$(FLOW_SDC) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: flow-floorplan flow-place flow-placed-def flow-placed-image flow-placed-timing flow-check flow-early flow-placed
+
+flow-floorplan:
+	@test -f $(FLOW_NETLIST) || { echo "flow: no netlist at $(FLOW_NETLIST)"; exit 1; }
+	@test -f $(FLOW_SDC) || { echo "flow: no constraints at $(FLOW_SDC)"; exit 1; }
+	mkdir -p $(FLOW_RESULTS)
+	cp -p $(FLOW_NETLIST) $(FLOW_WORK)/netlist.v
+	cp -p $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp -p $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+flow-place:
+	$(ORFS) do-place
+
+# Placed DEF, written by the router from its own database
+flow-placed-def:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/write_def.tcl RUN_LOG_NAME_STEM=3_write_def \
+	  FLOW_DB=$(FLOW_RESULTS)/3_place.odb FLOW_DEF=$(FLOW_WORK)/placed.def
+
+# Picture of the placed layout, drawn by OpenROAD from the DEF
+flow-placed-image:
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$$(command -v openroad) \
+	  RUN_SCRIPT=$(FLOW_MK_DIR)/save_image.tcl RUN_LOG_NAME_STEM=3_image \
+	  FLOW_DEF=$(FLOW_WORK)/placed.def FLOW_IMAGE=$(FLOW_WORK)/placed.png
+
+# Setup timing of the placed design at the slow corner
+flow-placed-timing:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/report_placed.tcl RUN_LOG_NAME_STEM=3_timing \
+	  FLOW_DB=$(FLOW_RESULTS)/3_place.odb FLOW_REPORT=$(FLOW_WORK)/placed_timing.rpt
+
+flow-check:
+	python3 $(FLOW_MK_ROOT)/scripts/check_floorplan.py --def $(FLOW_WORK)/placed.def \
+	  --outline $(FLOW_WORK)/outline.mk --config $(FLOW_MK_DIR)/config.mk
+
+flow-early:
+	cd $(FLOW_MK_ROOT) && signoff run signoff/bodkin_dec.toml --early $(FLOW_WORK)/placed.def --out $(FLOW_WORK)/early
+
+# Whole run, step by step
+flow-placed:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-floorplan
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-placed-def
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-placed-timing
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-placed-image
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-check

@@ -1,0 +1,11 @@
+# Tap and end-cap cells
+
+# Place a tap every 25 um and end caps, and drop row pieces under 14 um, such as those in
+# narrow channels, since they would get no tap
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width 14

@@ -1,0 +1,6 @@
+# Placed DEF for the early sign-off run and the picture
+
+# Read the router's database and write it as DEF
+read_db $::env(FLOW_DB)
+write_def $::env(FLOW_DEF)
+puts "Wrote $::env(FLOW_DEF)"
