@@ -341,11 +341,19 @@ Macro windows
      - RO
      - piece k is bits 32k+31:32k of the stored correction
 
-A matrix write is staged. Each piece goes into a full-width staging register of
-its form, and the write of the last piece (7 for row form, 1 for column form)
-writes the whole staging register to the addressed word and then clears it.
-Write the pieces that hold a one, in any order, and then the last piece, even
+A matrix write is staged. Each form has a full-width staging register, which
+holds pieces of one word (configuration, basis and check, or configuration,
+basis and qubit). The last piece (7 for row form, 1 for column form) writes the
+whole staging register to its word and then clears it. To write a word, you
+write the pieces that hold a one, in any order, and then the last piece, even
 when it is zero. A read returns the macro's word, never the staging register.
+
+A piece for another word clears the staging register before it is stored, so a
+word is written only from pieces addressed to it since the register was last
+cleared. A refused matrix write clears the staging register of its form, and a
+core reset clears both. After a refusal or either reset, write the whole word
+again. After a register-port reset, include the pieces that are zero, because
+pieces that the core took before the reset can still be staged.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -360,21 +368,30 @@ table that ``PATCH_CFG`` held when beat 0 was accepted.
    * - Case
      - Outcome
    * - Matrix write to a configuration that a patch-round in flight uses
-     - Refused: no staging, no macro write, ``STATUS.REFUSED`` set,
-       acknowledged as usual
+     - Refused: the staging register of its form is cleared, the macro is
+       not written, ``STATUS.REFUSED`` is set, and the write is acknowledged
+       as usual
    * - Weight write to a table that a patch-round in flight uses (either
        basis)
-     - Refused in the same way
+     - Refused in the same way, with no staging register involved
+   * - Matrix or weight write checked in the cycle in which a beat 0 that
+       uses its configuration or table is accepted, or in the next cycle
+     - Refused or performed, as the order is free. A performed write lands
+       before the lanes of that patch-round read the macro
    * - Matrix or weight write to an idle configuration or table
-     - Performed in the first cycle that the decode does not use the macro
+     - Performed in the first cycle that the decode does not use the macro,
+       unless a register-port reset withdraws it first (see Resets)
    * - Matrix, weight or correction read while a decode uses the macro
      - Waits for a free cycle and returns the word. The decode is never
-       delayed
+       delayed. A register-port reset ends the wait, and the read is dropped
    * - Correction read of an entry that assembly writes at the same time
      - Returns the old or the new word; the order is free
    * - ``PATCH_CFG`` write while the patch has rounds in flight
      - Performed. Rounds in flight keep their latched values, and frames
        whose beat 0 is accepted after the acknowledge use the new ones
+   * - ``PATCH_CFG`` write performed in the cycle in which a beat 0 of that
+       patch is accepted
+     - The frame takes the old or the new value, as the order is free
    * - ``CTRL.CHEAP_WEIGHT`` write while decodes run
      - A lane reads the value when it starts. A lane that starts in the cycle
        of the write may use either value
@@ -409,8 +426,10 @@ has a synchronous reset, so a reset acts while its clock runs.
        late synchronizer resolution
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
-     - the same for the front end. The core side of a transfer finishes in
-       about 4 ``clk`` cycles, well within one ``reg_clk`` cycle
+     - the same for the front end. An access can wait for a macro as long as
+       the longest decode use of it (about 70 ``clk`` cycles), but the core
+       drops a withdrawn access within 4 ``clk`` cycles of the request
+       falling, well within one ``reg_clk`` cycle
 
 A core reset (``rst_n`` alone):
 
@@ -433,12 +452,16 @@ A register-port reset (``reg_rst_n`` alone):
 
 - ``reg_ack`` and ``reg_rdata`` are forced low by the synchronized reset, and
   the request to the core is withdrawn.
-- An access that the core has already sampled is completed there (a write
-  takes effect) and its acknowledge is dropped. One that the core has not yet
-  sampled does not happen. Which of the two applies to an access in flight is
-  free.
-- A request that is high when the reset ends is performed once the core's
-  acknowledge of any earlier access has fallen. Decoding is not disturbed.
+- The core performs an access only while the request stays high. When it sees
+  the request low before the access is complete, it drops the access for
+  good. It releases any macro request that it holds and never acknowledges
+  the access. A write that has already reached its register or macro stays,
+  and one that has not does not take effect. Which of the two applies to an
+  access in flight is free. Write the value again after the reset, and for a
+  matrix write the whole word, as described under Macro windows.
+- A request that is high when the reset ends is passed to the core once the
+  core's acknowledge of any earlier access has fallen, and the core takes it
+  as a new access. Decoding is not disturbed.
 
 Both resets together do both of the above.
 

@@ -243,7 +243,10 @@ Register access to the lanes
      - read word, valid with ``mem_ack``
 
 The lane grants the request in the first cycle in which neither growth,
-peeling, the weight fetch nor the column stream uses the addressed macro.
+peeling, the weight fetch nor the column stream uses the addressed macro, and
+acknowledges exactly two cycles after the grant. ``bodkin_regs`` may withdraw a
+request before it is granted, when the register port's request falls; an
+acknowledge that follows a grant in the cycle of the withdrawal is ignored.
 
 The correction window uses the same kind of port on ``bodkin_assemble``
 (``corr_req``, ``corr_basis``, ``corr_addr`` = {slot, patch}, ``corr_ack``,

@@ -64,8 +64,9 @@ module bodkin_regs #(
   localparam logic [1:0] SELECT_WEIGHT = 2'd2;
 
   logic         request;
-  logic         request_live;
+  logic         withdrawn;
   logic         decode_cycle;
+  logic         access_live;
   logic         lane_wait;
   logic         access_start;
   logic         access_write;
@@ -85,10 +86,19 @@ module bodkin_regs #(
   logic         correction_read;
   logic         send_request;
   logic         lane_done;
+  logic         lane_end;
   logic         access_done;
 
   logic [255:0] row_stage;
   logic [63:0]  column_stage;
+  logic [7:0]   row_stage_word;
+  logic [9:0]   column_stage_word;
+  logic         row_same_word;
+  logic         column_same_word;
+  logic         row_piece_write;
+  logic         column_piece_write;
+  logic         row_restart;
+  logic         column_restart;
   logic         row_stage_clear;
   logic         column_stage_clear;
   logic [2:0]   read_piece;
@@ -134,26 +144,26 @@ module bodkin_regs #(
   end
 
   // Capture the held request fields
+  // The staging word compare is made here, a cycle ahead of its use, because
+  // the staging word can change only in a decode cycle, never in a start cycle.
   always_ff @(posedge clk) begin
     if (access_start) begin
-      access_write <= write_async;
-      access_addr  <= addr_async;
-      access_wdata <= wdata_async;
+      access_write     <= write_async;
+      access_addr      <= addr_async;
+      access_wdata     <= wdata_async;
+      row_same_word    <= addr_async[10:3] == row_stage_word;
+      column_same_word <= addr_async[10:1] == column_stage_word;
     end
   end
 
-  // Track a withdrawn request
-  // A request that falls while its access runs gets no acknowledge, even if
-  // a new request is up by the time the access ends.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      request_live <= 1'b0;
-    end else if (access_start) begin
-      request_live <= 1'b1;
-    end else if (!request) begin
-      request_live <= 1'b0;
-    end
-  end
+  // Drop a withdrawn access
+  // Nothing is done in a decode cycle whose request has fallen, and a held
+  // lane or correction request is released. A port can grant the request in
+  // the cycle of the drop. Its acknowledge then comes two cycles later, with
+  // no request up to take it, because the next access raises its request two
+  // cycles after the drop at the earliest.
+  assign withdrawn   = ~request;
+  assign access_live = decode_cycle & request;
 
   // Decode the address
   assign register_window   = access_addr[15:5] == 11'h000;
@@ -174,9 +184,10 @@ module bodkin_regs #(
   assign lane_access     = ((row_window | column_window) & (~access_write | last_piece) & ~write_refused)
                          | (weight_window & ~write_refused);
   assign correction_read = correction_window & ~access_write;
-  assign send_request    = decode_cycle & (lane_access | correction_read);
+  assign send_request    = access_live & (lane_access | correction_read);
   assign lane_done       = (mem_req_x & mem_ack_x) | (mem_req_z & mem_ack_z) | (corr_req & corr_ack);
-  assign access_done     = ~reset & ((decode_cycle & ~lane_access & ~correction_read) | lane_done);
+  assign lane_end        = lane_done | (lane_wait & withdrawn);
+  assign access_done     = ~reset & ((access_live & ~lane_access & ~correction_read) | lane_done);
 
   // Request the lane or correction port
   always_ff @(posedge clk) begin
@@ -188,7 +199,7 @@ module bodkin_regs #(
       mem_req_x <= lane_access & ~lane_basis;
       mem_req_z <= lane_access & lane_basis;
       corr_req  <= correction_read;
-    end else if (lane_done) begin
+    end else if (lane_end) begin
       mem_req_x <= 1'b0;
       mem_req_z <= 1'b0;
       corr_req  <= 1'b0;
@@ -221,28 +232,51 @@ module bodkin_regs #(
   assign corr_basis = access_addr[9];
   assign corr_addr  = access_addr[8:3];
 
+  // Keep the word of the staged pieces
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_stage_word    <= '0;
+      column_stage_word <= '0;
+    end else begin
+      if (row_piece_write) begin
+        row_stage_word <= access_addr[10:3];
+      end
+      if (column_piece_write) begin
+        column_stage_word <= access_addr[10:1];
+      end
+    end
+  end
+
   // Stage matrix pieces, and clear each form once its word is written
   // Every piece has its own clock gate, because the staging flops change only
-  // on a register write, a commit or a reset.
-  assign row_stage_clear    = reset | (lane_done & mem_write & (mem_select == SELECT_ROW));
-  assign column_stage_clear = reset | (lane_done & mem_write & (mem_select == SELECT_COLUMN));
+  // on a register write, a commit or a reset. A piece for another word clears
+  // the other pieces as it loads, and a refused write or a commit that ends,
+  // performed or dropped, clears the whole form.
+  assign row_piece_write    = access_live & stage_piece & row_window;
+  assign column_piece_write = access_live & stage_piece & column_window;
+  assign row_restart        = row_piece_write & ~row_same_word;
+  assign column_restart     = column_piece_write & ~column_same_word;
+  assign row_stage_clear    = reset | (access_live & write_refused & row_window)
+                            | (lane_end & mem_write & (mem_select == SELECT_ROW));
+  assign column_stage_clear = reset | (access_live & write_refused & column_window)
+                            | (lane_end & mem_write & (mem_select == SELECT_COLUMN));
 
   for (genvar piece = 0; piece < 8; piece++) begin : g_row_piece
     logic        piece_load;
     logic        piece_clk;
     logic [31:0] piece_word;
 
-    assign piece_load = decode_cycle & stage_piece & row_window & (access_addr[2:0] == 3'(piece));
+    assign piece_load = row_piece_write & (access_addr[2:0] == 3'(piece));
 
     bodkin_clock_gate u_gate (
       .clk         (clk),
-      .enable      (row_stage_clear | piece_load),
+      .enable      (row_stage_clear | row_restart | piece_load),
       .test_enable (scan_en),
       .gated_clk   (piece_clk)
     );
 
     always_ff @(posedge piece_clk) begin
-      if (row_stage_clear) begin
+      if (row_stage_clear | ~piece_load) begin
         piece_word <= 32'h0000_0000;
       end else begin
         piece_word <= access_wdata;
@@ -257,17 +291,17 @@ module bodkin_regs #(
     logic        piece_clk;
     logic [31:0] piece_word;
 
-    assign piece_load = decode_cycle & stage_piece & column_window & (access_addr[0] == 1'(piece));
+    assign piece_load = column_piece_write & (access_addr[0] == 1'(piece));
 
     bodkin_clock_gate u_gate (
       .clk         (clk),
-      .enable      (column_stage_clear | piece_load),
+      .enable      (column_stage_clear | column_restart | piece_load),
       .test_enable (scan_en),
       .gated_clk   (piece_clk)
     );
 
     always_ff @(posedge piece_clk) begin
-      if (column_stage_clear) begin
+      if (column_stage_clear | ~piece_load) begin
         piece_word <= 32'h0000_0000;
       end else begin
         piece_word <= access_wdata;
@@ -294,7 +328,7 @@ module bodkin_regs #(
   assign lane_piece = lane_word[32 * read_piece +: 32];
 
   // Write the registers
-  assign register_write = decode_cycle & access_write & register_window;
+  assign register_write = access_live & access_write & register_window;
   assign status_write   = register_write & (access_addr[4:0] == 5'h03);
 
   always_ff @(posedge clk) begin
@@ -311,9 +345,13 @@ module bodkin_regs #(
     if (reset) begin
       patch_cfg   <= '0;
       patch_table <= '0;
-    end else if (register_write & access_addr[4]) begin
-      patch_cfg[access_addr[3:0]]           <= access_wdata[0];
-      patch_table[3 * access_addr[3:0] +: 3] <= access_wdata[6:4];
+    end else begin
+      for (int patch = 0; patch < 16; patch++) begin
+        if (register_write & access_addr[4] & (access_addr[3:0] == 4'(patch))) begin
+          patch_cfg[patch]           <= access_wdata[0];
+          patch_table[3 * patch +: 3] <= access_wdata[6:4];
+        end
+      end
     end
   end
 
@@ -325,7 +363,7 @@ module bodkin_regs #(
       refused   <= 1'b0;
     end else begin
       frame_err <= frame_error | (frame_err & ~(status_write & access_wdata[0]));
-      refused   <= (decode_cycle & write_refused) | (refused & ~(status_write & access_wdata[1]));
+      refused   <= (access_live & write_refused) | (refused & ~(status_write & access_wdata[1]));
     end
   end
 
@@ -358,10 +396,10 @@ module bodkin_regs #(
   assign read_value = lane_wait ? lane_piece : register_read;
 
   always_ff @(posedge clk) begin
-    if (!request) begin
+    if (withdrawn) begin
       ack_core   <= 1'b0;
       rdata_core <= 32'h0000_0000;
-    end else if (access_done & request_live) begin
+    end else if (access_done) begin
       ack_core   <= 1'b1;
       rdata_core <= read_value;
     end

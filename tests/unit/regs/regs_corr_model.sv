@@ -34,6 +34,8 @@ module regs_corr_model #(
   logic         held_basis;
   logic [5:0]   held_addr;
   logic         acked;
+  logic         owned;
+  int           withdrawals;
 
   // Fill the macros
   initial begin
@@ -49,6 +51,7 @@ module regs_corr_model #(
     end
     reads = 0;
     errors = 0;
+    withdrawals = 0;
     burst_left = 0;
   end
 
@@ -112,7 +115,19 @@ module regs_corr_model #(
       end
       acked <= acked | corr_ack;
     end else if (~corr_req & held_req & ~acked) begin
-      $display("ERROR %m: request withdrawn before its acknowledge");
+      withdrawals <= withdrawals + 1;
+    end
+  end
+
+  // Check that an acknowledge goes only to the request that was granted
+  always @(posedge clk) begin
+    if (reset | ~corr_req) begin
+      owned <= 1'b0;
+    end else if (grant) begin
+      owned <= 1'b1;
+    end
+    if (~reset & corr_req & corr_ack & ~owned) begin
+      $display("ERROR %m: acknowledge of a withdrawn request taken by the next one");
       errors <= errors + 1;
     end
   end

@@ -39,6 +39,8 @@ module regs_lane_model #(
   logic [7:0]   held_addr;
   logic [255:0] held_wdata;
   logic         acked;
+  logic         owned;
+  int           withdrawals;
 
   // Fill the macros
   initial begin
@@ -61,6 +63,7 @@ module regs_lane_model #(
     writes = 0;
     reads = 0;
     errors = 0;
+    withdrawals = 0;
     burst_left = 0;
   end
 
@@ -138,7 +141,19 @@ module regs_lane_model #(
       end
       acked <= acked | mem_ack;
     end else if (~mem_req & held_req & ~acked) begin
-      $display("ERROR %m: request withdrawn before its acknowledge");
+      withdrawals <= withdrawals + 1;
+    end
+  end
+
+  // Check that an acknowledge goes only to the request that was granted
+  always @(posedge clk) begin
+    if (reset | ~mem_req) begin
+      owned <= 1'b0;
+    end else if (grant) begin
+      owned <= 1'b1;
+    end
+    if (~reset & mem_req & mem_ack & ~owned) begin
+      $display("ERROR %m: acknowledge of a withdrawn request taken by the next one");
       errors <= errors + 1;
     end
   end

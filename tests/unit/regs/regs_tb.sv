@@ -241,7 +241,7 @@ module regs_tb;
 
   function automatic void fail(string message);
     bench_errors++;
-    if (bench_errors <= 30) begin
+    if (total_errors() - test_errors_start <= 5) begin
       $display("ERROR [%0t] %s: %s", $time, test_name, message);
     end
   endfunction
@@ -278,6 +278,8 @@ module regs_tb;
   logic [255:0] corr_shadow [2][64];
   logic [255:0] row_stage_shadow;
   logic [63:0]  column_stage_shadow;
+  logic [7:0]   row_stage_word_shadow;
+  logic [9:0]   column_stage_word_shadow;
   logic         enable_shadow;
   logic [3:0]   cheap_shadow;
   logic [15:0]  patch_cfg_shadow;
@@ -321,6 +323,8 @@ module regs_tb;
   function automatic void reset_shadow();
     row_stage_shadow = '0;
     column_stage_shadow = '0;
+    row_stage_word_shadow = '0;
+    column_stage_word_shadow = '0;
     enable_shadow = 1'b0;
     cheap_shadow = 4'd0;
     patch_cfg_shadow = '0;
@@ -416,8 +420,13 @@ module regs_tb;
     if (addr[15:11] == 5'b00010) begin
       if (cfg_count[cfg] != 0) begin
         refused_shadow = 1'b1;
+        row_stage_shadow = '0;
         return 1'b1;
       end
+      if (addr[10:3] != row_stage_word_shadow) begin
+        row_stage_shadow = '0;
+      end
+      row_stage_word_shadow = addr[10:3];
       row_stage_shadow[32 * addr[2:0] +: 32] = data;
       if (addr[2:0] == 3'd7) begin
         row_shadow[basis][cfg][addr[8:3]] = row_stage_shadow;
@@ -428,8 +437,13 @@ module regs_tb;
     if (addr[15:11] == 5'b00100) begin
       if (cfg_count[cfg] != 0) begin
         refused_shadow = 1'b1;
+        column_stage_shadow = '0;
         return 1'b1;
       end
+      if (addr[10:1] != column_stage_word_shadow) begin
+        column_stage_shadow = '0;
+      end
+      column_stage_word_shadow = addr[10:1];
       column_stage_shadow[32 * addr[0] +: 32] = data;
       if (addr[0]) begin
         column_shadow[basis][cfg][addr[8:1]] = column_stage_shadow;
@@ -817,6 +831,25 @@ module regs_tb;
     last_rdata_core <= rdata_core;
     last_reset <= reset;
     req_async_history <= {req_async_history[2:0], req_async};
+  end
+
+  // A withdrawn access releases its macro request in the cycle after the core sees the request fall
+  logic last_request_low;
+  logic late_release;
+
+  always @(posedge clk) begin
+    late_release <= last_request_low && (mem_req_x || mem_req_z || corr_req);
+    if (monitors_on && last_request_low && (mem_req_x || mem_req_z || corr_req) && !late_release) begin
+      fail("a macro request outlived its withdrawn access");
+    end
+    last_request_low <= !u_regs.request;
+  end
+
+  // The front end forwards a request only once the core acknowledge is low
+  always @(posedge req_async) begin
+    if (monitors_on && ack_core) begin
+      fail("request forwarded while the core acknowledge was high");
+    end
   end
 
   // Count every macro write, to prove that refused and unmapped writes make none
@@ -1243,6 +1276,9 @@ module regs_tb;
     bit found;
     begin_test("in-flight counts");
 
+    // Probe with a host that releases at once, because the probes make several hundred accesses
+    host_fast = 1'b1;
+
     // Every mix of start, drop and end in one cycle, on one and on different targets
     for (int mix = 0; mix < 8; mix++) begin
       for (int same = 0; same < 2; same++) begin
@@ -1303,6 +1339,7 @@ module regs_tb;
       end
     end
     drain_inflight();
+    host_fast = 1'b0;
     check_state("in-flight counts");
     end_test();
   endtask
@@ -1636,6 +1673,407 @@ module regs_tb;
     end_test();
   endtask
 
+  // Staged words, read back from the stand-in macros by address
+  function automatic logic [255:0] row_at(logic [15:0] addr);
+    return lane_row(addr[9], addr[10], addr[8:3]);
+  endfunction
+
+  function automatic logic [63:0] column_at(logic [15:0] addr);
+    return lane_column(addr[9], addr[10], addr[8:1]);
+  endfunction
+
+  function automatic logic [31:0] nonzero_value();
+    return $urandom | 32'h0000_0001;
+  endfunction
+
+  // A piece of one word, then pieces of another that differs in one address bit
+  task automatic test_staging_other_word();
+    logic [15:0] first;
+    logic [15:0] second;
+    logic [31:0] value;
+    logic [255:0] row_word;
+    logic [63:0] column_word;
+    int piece;
+    int other_piece;
+    begin_test("staging, piece of another word");
+
+    // Row form, each of the eight word bits (configuration, basis, check)
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      first = row_address($urandom_range(1), $urandom_range(1), $urandom_range(63), 0);
+      second = first ^ (16'h0008 << bit_index);
+      piece = $urandom_range(6);
+      other_piece = (piece + 1 + $urandom_range(5)) % 7;
+      write_check(first + 16'(piece), nonzero_value());
+      write_check(second + 16'(other_piece), nonzero_value());
+      value = $urandom;
+      write_check(second + 16'd7, value);
+      row_word = row_at(second);
+      check(row_word[32 * piece +: 32] == 32'd0,
+            $sformatf("word bit %0d: piece %0d of row %h reached row %h", bit_index, piece, first, second));
+      check(row_word == row_shadow[second[9]][second[10]][second[8:3]],
+            $sformatf("word bit %0d: row %h holds %h", bit_index, second, row_word));
+
+      // The first word's piece left with the other word
+      value = $urandom;
+      write_check(first + 16'd7, value);
+      check(row_at(first) == {value, 224'd0},
+            $sformatf("word bit %0d: row %h kept a piece staged before another word", bit_index, first));
+    end
+
+    // Column form, each of the ten word bits (configuration, basis, qubit)
+    for (int bit_index = 0; bit_index < 10; bit_index++) begin
+      first = column_address($urandom_range(1), $urandom_range(1), $urandom_range(255), 0);
+      second = first ^ (16'h0002 << bit_index);
+      write_check(first, nonzero_value());
+      value = $urandom;
+      write_check(second + 16'd1, value);
+      column_word = column_at(second);
+      check(column_word == {value, 32'd0},
+            $sformatf("word bit %0d: column %h holds %h after a piece of column %h", bit_index, second,
+                      column_word, first));
+      value = $urandom;
+      write_check(first + 16'd1, value);
+      check(column_at(first) == {value, 32'd0},
+            $sformatf("word bit %0d: column %h kept a piece staged before another word", bit_index, first));
+    end
+    check_state("after pieces of other words");
+    end_test();
+  endtask
+
+  // A refused piece clears its form, so a later sparse write starts clean
+  task automatic test_staging_refused();
+    logic [15:0] first;
+    logic [15:0] second;
+    logic [31:0] value;
+    logic [255:0] row_word;
+    int cfg;
+    int writes_before;
+    begin_test("staging after a refused piece");
+    for (int round = 0; round < 6; round++) begin
+      cfg = round % 2;
+      first = row_address(cfg, $urandom_range(1), $urandom_range(63), 0);
+      second = (round < 2) ? (first ^ 16'h0008) : first;
+      write_check(first + 16'd1, nonzero_value());
+      write_check(first + 16'd4, nonzero_value());
+
+      // Refuse the last piece, or a piece of another word, while a round uses the configuration
+      inflight_event(1'b1, 1'b0, 1'(cfg), 3'($urandom), 1'b0, 1'b0, 3'd0);
+      writes_before = macro_writes();
+      write_check((round % 3 == 2) ? (first ^ 16'h0010) + 16'd2 : first + 16'd7, $urandom);
+      check(macro_writes() == writes_before, "a refused piece wrote a macro");
+      read_check(ADDR_STATUS, "REFUSED after a refused piece");
+      drain_inflight();
+      write_check(ADDR_STATUS, 32'h0000_0002);
+
+      // Sparse write of another word, or of the same word again
+      write_check(second + 16'd5, nonzero_value());
+      value = $urandom;
+      write_check(second + 16'd7, value);
+      row_word = row_at(second);
+      check(row_word[32 * 1 +: 32] == 32'd0 && row_word[32 * 4 +: 32] == 32'd0,
+            $sformatf("round %0d: pieces staged before a refusal reached row %h", round, second));
+      check(row_word == row_shadow[second[9]][second[10]][second[8:3]],
+            $sformatf("round %0d: row %h holds %h", round, second, row_word));
+    end
+
+    // Column form
+    for (int round = 0; round < 2; round++) begin
+      cfg = 1 - round;
+      first = column_address(cfg, $urandom_range(1), $urandom_range(255), 0);
+      second = (round == 0) ? (first ^ 16'h0100) : first;
+      write_check(first, nonzero_value());
+      inflight_event(1'b1, 1'b0, 1'(cfg), 3'($urandom), 1'b0, 1'b0, 3'd0);
+      write_check(first + 16'd1, $urandom);
+      drain_inflight();
+      write_check(ADDR_STATUS, 32'h0000_0002);
+      value = $urandom;
+      write_check(second + 16'd1, value);
+      check(column_at(second) == {value, 32'd0},
+            $sformatf("round %0d: a piece staged before a refusal reached column %h", round, second));
+    end
+    check_state("after refused pieces");
+    end_test();
+  endtask
+
+  // Start a transfer that a macro holds waiting, withdraw it with a front-end reset, then start another
+  bit withdraw_second_done;
+  bit withdraw_still_held;
+
+  task automatic withdraw_and_follow(input logic write, input logic [15:0] addr, input logic [31:0] value,
+                                     input logic second_write, input logic [15:0] second_addr,
+                                     input logic [31:0] second_value, input int wait_cycles, input int reset_cycles,
+                                     input bit release_after_second, output logic [31:0] data, output bit acked);
+    logic [31:0] first_data;
+    bit first_acked;
+    withdraw_second_done = 1'b0;
+    fork
+      begin
+        host_access(write, addr, value, first_data, first_acked, 1'b1);
+        check(!first_acked, $sformatf("access to %h acknowledged while its macro was held", addr));
+        host_access(second_write, second_addr, second_value, data, acked, 1'b0, 1'b1);
+        withdraw_still_held = lane_hold | corr_hold;
+        withdraw_second_done = 1'b1;
+      end
+      begin
+        wait (mem_req_x || mem_req_z || corr_req);
+        repeat (wait_cycles) @(negedge clk);
+        front_reset_pulse(reset_cycles);
+        if (release_after_second) begin
+          for (int cycle = 0; cycle < 800 && !withdraw_second_done; cycle++) begin
+            @(negedge clk);
+          end
+        end else begin
+          repeat (60) @(negedge clk);
+        end
+        lane_hold = 1'b0;
+        corr_hold = 1'b0;
+      end
+    join
+  endtask
+
+  // A withdrawn last piece stages nothing for the next word
+  task automatic test_staging_withdrawn_commit();
+    logic [15:0] first;
+    logic [15:0] second;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [255:0] row_before;
+    logic [63:0] column_before;
+    bit acked;
+    int writes_before;
+    begin_test("staging after a withdrawn commit");
+    for (int round = 0; round < 4; round++) begin
+      value = $urandom;
+      if (round % 2 == 0) begin
+        first = row_address($urandom_range(1), $urandom_range(1), $urandom_range(63), 0);
+        second = first ^ 16'h0040;
+        write_check(first + 16'd2, nonzero_value());
+        write_check(first + 16'd6, nonzero_value());
+        row_before = row_at(first);
+        writes_before = macro_writes();
+        lane_hold = 1'b1;
+        withdraw_and_follow(1'b1, first + 16'd7, $urandom, 1'b1, second + 16'd3, value, $urandom_range(30, 2),
+                            1 + round / 2, 1'b0, data, acked);
+        check(acked, "write after a withdrawn commit got no acknowledge");
+        check(row_at(first) == row_before, $sformatf("withdrawn commit of row %h reached the macro", first));
+        check(macro_writes() == writes_before, "a withdrawn commit wrote a macro");
+        void'(expected_write(second + 16'd3, value));
+        write_check(second + 16'd7, 32'd0);
+        check(row_at(second) == {128'd0, value, 96'd0},
+              $sformatf("row %h picked up pieces of a withdrawn commit: %h", second, row_at(second)));
+      end else begin
+        first = column_address($urandom_range(1), $urandom_range(1), $urandom_range(255), 0);
+        second = first ^ 16'h0400;
+        write_check(first, nonzero_value());
+        column_before = column_at(first);
+        lane_hold = 1'b1;
+        withdraw_and_follow(1'b1, first + 16'd1, $urandom, 1'b1, second + 16'd1, value, $urandom_range(30, 2),
+                            1 + round / 2, 1'b0, data, acked);
+        check(acked, "write after a withdrawn commit got no acknowledge");
+        check(column_at(first) == column_before, $sformatf("withdrawn commit of column %h reached the macro", first));
+        void'(expected_write(second + 16'd1, value));
+        check(column_at(second) == {value, 32'd0},
+              $sformatf("column %h picked up a piece of a withdrawn commit: %h", second, column_at(second)));
+      end
+    end
+    check_state("after withdrawn commits");
+    end_test();
+  endtask
+
+  // A withdrawn access that waits for a macro is dropped, and the next one gets its own result
+  task automatic test_withdrawn_wait();
+    logic [15:0] addr;
+    logic [15:0] second_addr;
+    logic [31:0] value;
+    logic [31:0] second_value;
+    logic [31:0] previous;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic write;
+    logic second_write;
+    bit acked;
+    bit quick;
+    int kind;
+    int writes_before;
+    int withdrawals_before;
+    begin_test("withdrawn access waiting for a macro");
+    for (int round = 0; round < 15; round++) begin
+      kind = round % 5;
+      value = $urandom;
+      second_value = $urandom;
+      write = 1'b0;
+      second_write = 1'b0;
+      quick = 1'b0;
+      case (kind)
+
+        // Row read, then a register read that needs no macro
+        0: begin
+          addr = row_address($urandom_range(1), $urandom_range(1), $urandom_range(63), $urandom_range(7));
+          second_addr = ADDR_ID;
+          quick = 1'b1;
+        end
+
+        // Weight write, then a read of the same word
+        1: begin
+          write = 1'b1;
+          addr = weight_address($urandom_range(1), $urandom_range(7), $urandom_range(31));
+          second_addr = addr;
+        end
+
+        // Row commit, then a read of the same word
+        2: begin
+          write = 1'b1;
+          addr = row_address($urandom_range(1), $urandom_range(1), $urandom_range(63), 7);
+          second_addr = addr;
+        end
+
+        // Correction read, then a CTRL write
+        3: begin
+          addr = correction_address($urandom_range(1), $urandom_range(3), $urandom_range(15), $urandom_range(7));
+          second_write = 1'b1;
+          second_addr = ADDR_CTRL;
+          quick = 1'b1;
+        end
+
+        // Column read, then a read of another column word in the same lane
+        default: begin
+          addr = column_address($urandom_range(1), $urandom_range(1), $urandom_range(255), $urandom_range(1));
+          second_addr = addr ^ 16'h0002;
+        end
+      endcase
+      expect_value(addr, previous);
+      expect_value(second_addr, expected);
+      if (second_write) begin
+        expected = 32'd0;
+      end
+      writes_before = macro_writes();
+      withdrawals_before = u_lane_x.withdrawals + u_lane_z.withdrawals + u_corr.withdrawals;
+      lane_hold = kind != 3;
+      corr_hold = kind == 3;
+      withdraw_and_follow(write, addr, value, second_write, second_addr, second_value, $urandom_range(70, 2),
+                          1 + round % 3, quick, data, acked);
+      check(acked && data == expected,
+            $sformatf("kind %0d: access to %h after a withdrawn access to %h gave %h, expected %h", kind, second_addr,
+                      addr, data, expected));
+      check(u_lane_x.withdrawals + u_lane_z.withdrawals + u_corr.withdrawals == withdrawals_before + 1,
+            $sformatf("kind %0d: the waiting macro request was not withdrawn", kind));
+      if (quick) begin
+        check(withdraw_still_held, $sformatf("kind %0d: access to %h waited for the withdrawn access to %h", kind,
+                                             second_addr, addr));
+      end
+      if (write) begin
+        check(macro_writes() == writes_before, $sformatf("kind %0d: withdrawn write to %h reached a macro", kind, addr));
+        read_check(addr, "word after a withdrawn write");
+      end
+      if (second_write) begin
+        void'(expected_write(second_addr, second_value));
+        read_check(second_addr, "CTRL written after a withdrawn read");
+      end
+    end
+    check_state("after withdrawn accesses");
+    end_test();
+  endtask
+
+  // Cycles from a dropped macro request to the next one
+  int  drop_gap;
+  int  drop_gap_min;
+  bit  last_lane_request;
+
+  always @(posedge clk) begin
+    if (u_regs.lane_wait && !u_regs.request) begin
+      drop_gap <= 0;
+    end else if (drop_gap < 1000) begin
+      drop_gap <= drop_gap + 1;
+    end
+    if ((mem_req_x || mem_req_z) && !last_lane_request && drop_gap < drop_gap_min) begin
+      drop_gap_min <= drop_gap;
+    end
+    last_lane_request <= mem_req_x || mem_req_z;
+  end
+
+  // The lane grants a withdrawn write before, at or after the drop; the next read agrees with the macro
+  task automatic test_withdrawn_race();
+    logic [15:0] addr;
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] first_data;
+    logic [31:0] data;
+    logic [31:0] stored;
+    bit first_acked;
+    bit acked;
+    int performed;
+    int dropped;
+    int offsets;
+    begin_test("withdrawn write racing its grant");
+    performed = 0;
+    dropped = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+
+      // The second pass runs the core clock slower than reg_clk, so that the next request follows the drop
+      // within a few core cycles. The lane is released no earlier than the drop there, because an access that
+      // completes just before it would raise an acknowledge that such a slow clock can deliver late.
+      offsets = (pass == 0) ? 16 : 12;
+      drop_gap_min = 1000;
+      for (int offset = 0; offset < offsets; offset++) begin
+        if (pass == 1) begin
+          clk_low_ns = 6.1 + 0.1 * offset;
+          clk_high_ns = clk_low_ns;
+        end
+        addr = weight_address($urandom_range(1), $urandom_range(7), $urandom_range(31));
+        value = $urandom;
+        expect_value(addr, previous);
+        lane_hold = 1'b1;
+        fork
+          begin
+            host_access(1'b1, addr, value, first_data, first_acked, 1'b1);
+            host_access(1'b0, addr, 32'd0, data, acked, 1'b0, 1'b1);
+          end
+          begin
+            wait (mem_req_x || mem_req_z);
+            @(negedge clk);
+            fork
+              front_reset_pulse((pass == 0) ? 2 : 1);
+              begin
+                if (pass == 0) begin
+                  @(posedge front_reset);
+                  repeat (offset) @(negedge clk);
+                end else begin
+                  do @(negedge clk); while (u_regs.request);
+                  repeat (offset % 3) @(negedge clk);
+                end
+                lane_hold = 1'b0;
+              end
+            join
+          end
+        join
+        stored = lane_weight(addr[8], addr[7:0]);
+        check(!first_acked, "a withdrawn write was acknowledged");
+        check(acked && data == stored, $sformatf("pass %0d offset %0d: read after a withdrawn write gave %h, the macro holds %h",
+                                                 pass, offset, data, stored));
+        check(stored == previous || stored == value,
+              $sformatf("pass %0d offset %0d: withdrawn write left %h, neither %h nor %h", pass, offset, stored,
+                        previous, value));
+        if (pass == 0) begin
+          performed += int'(stored == value && value != previous);
+          dropped += int'(stored == previous && value != previous);
+        end
+        weight_shadow[addr[8]][addr[7:0]] = stored;
+      end
+      if (pass == 0) begin
+        $display("[regs] withdrawn write racing its grant: %0d performed, %0d dropped", performed, dropped);
+        check(performed > 0 && dropped > 0, "the sweep did not reach both sides of the drop");
+      end else begin
+        $display("[regs] withdrawn write racing its grant: next request %0d core cycles after a drop at the least",
+                 drop_gap_min);
+        check(drop_gap_min <= 3, "no request followed a drop within three core cycles");
+      end
+    end
+    clk_low_ns = 0.555;
+    clk_high_ns = 0.556;
+    check_state("after the withdrawn-write race");
+    end_test();
+  endtask
+
   // Sequence
 
   initial begin : watchdog
@@ -1713,6 +2151,11 @@ module regs_tb;
     test_core_reset_first_cycle();
     test_front_reset_sweep();
     test_front_reset_first_cycle();
+    test_staging_other_word();
+    test_staging_refused();
+    test_staging_withdrawn_commit();
+    test_withdrawn_wait();
+    test_withdrawn_race();
     test_slow_core_clock();
     test_random_mix();
 

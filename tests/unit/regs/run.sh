@@ -11,11 +11,14 @@ jobs="${REGS_UNIT_JOBS:-2}"
 mkdir -p "$out"
 
 # Build the bench
-# Loops stay rolled and the C++ is left unoptimized, because compiling the
-# bench's coroutines takes far longer than running them.
+# Loops stay rolled and the bench's C++ is left unoptimized in one file,
+# because compiling its coroutines takes far longer than running them, and
+# split files each parse the same headers again. The simulator's own library
+# is optimized, since it compiles beside the bench and carries the scheduler.
 echo "[regs] building in $out"
 verilator --binary --timing --assert --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
-  --unroll-count 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --build-jobs "$jobs" -j "$jobs" \
+  --unroll-count 4 --output-split 0 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+  --build-jobs "$jobs" -j "$jobs" \
   --top-module regs_tb -Mdir "$out/obj" -o regs_tb \
   "$root/tb/cells/asap7_cells.sv" \
   "$root/rtl/bodkin_sync.sv" \
