@@ -190,3 +190,60 @@ Changes after the first model runs
        within the specification's 128).
      - Model rate run before and after (runs/, model rates); bench runs
        ``workload`` and ``burst`` for latency and throughput (not yet run)
+
+Review of the changed plan
+--------------------------
+
+The plan with the shared cycle budget was reviewed again in the same way, from
+the requirements, the specification and the interface document alone. The
+decode function, the budget, the latency table, the pacing and the B stop term
+held when worked through. These cases failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A refused last piece left earlier pieces staged. The next word written
+       sparsely picked them up, and a later decode gave an unflagged
+       correction that missed its syndrome. A last piece withdrawn by a
+       register-port reset did the same.
+     - medium
+     - Each form's staging register holds the word of its pieces. A piece for
+       another word, a refusal or either reset clears it.
+     - Register unit test cases for staging (fail on the old RTL, pass now)
+   * - E2
+     - A macro access waiting up to about 70 cycles for a free macro cycle
+       outlived a register-port reset, so the access after the reset could be
+       delayed behind it or a withdrawn write could land.
+     - medium
+     - The core acts only while the synchronized request is high, and drops
+       an access whose request falls.
+     - Register unit test cases for withdrawn accesses (fail on the old RTL,
+       pass now)
+   * - E3
+     - The interface left open a ``PATCH_CFG`` write and a matrix write that
+       meet a beat 0 in the same cycle, and the plan claimed that a table in
+       use is never written although a write accepted while it was idle can
+       land after a frame that uses it has started.
+     - low
+     - The interface states that both orders are free, and the plan's rule
+       is worded as it holds.
+     - Documents only
+   * - E4
+     - Spare clusters on a grid, at edge midpoints and in channels leave
+       points near macro corners over 20 um from a cluster.
+     - low
+     - Grid points that fall on a macro move beside it, and the coverage
+       script measures every core point.
+     - Spare coverage script on the placed design (see doc/floorplan.rst)
+   * - E5
+     - The column-form master is named without the 7 of the others.
+     - none
+     - None: the kit's master is named ``fakeram_256x64``.
+     - Floorplan queries find all 18 macros (floorplan check)

@@ -362,9 +362,10 @@ a wrapper, and the project has its own behavioural model of each master
 
 The single-port macros have no write mask. A register write to a matrix is
 collected in a full-width staging register beside its macro group and written
-in one cycle that the decode does not use. A configuration or weight table that
-a patch-round in flight uses is never written (the write is refused), so the
-decode never reads a word that is being changed.
+in one cycle that the decode does not use. A write to a configuration or weight
+table that a patch-round in flight uses is refused, and a write accepted while
+it was idle lands long before any later patch-round that uses it reads the
+macro, so the decode never reads a word that is being changed.
 
 Clocks, resets and modes
 ------------------------
