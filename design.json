@@ -63,6 +63,7 @@
       "+test=burst",
       "+test=stall",
       "+test=array",
+      "+test=dense",
       "+test=config",
       "+test=malformed",
       "+test=registers",

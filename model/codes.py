@@ -36,9 +36,12 @@ def rotated_surface_code(distance, site_of, first_check=0):
 
     Plaquette (i, j) covers data qubits (i-1, j-1), (i-1, j), (i, j-1) and
     (i, j). It is X-type when i + j is even. Weight-two X plaquettes sit on the
-    top and bottom edges, Z plaquettes on the left and right edges.
+    top and bottom edges, Z plaquettes on the left and right edges. first_check
+    is one check index for both bases, or an (X, Z) pair.
     """
     d = distance
+    if isinstance(first_check, int):
+        first_check = (first_check, first_check)
     plaquettes = ([], [])
     for i in range(d + 1):
         for j in range(d + 1):
@@ -53,9 +56,12 @@ def rotated_surface_code(distance, site_of, first_check=0):
     for basis in (0, 1):
         for index, corners in enumerate(plaquettes[basis]):
             for r, c in corners:
-                rows[basis][first_check + index] |= 1 << site_of(r, c)
+                rows[basis][first_check[basis] + index] |= 1 << site_of(r, c)
     sites = sorted(site_of(r, c) for r in range(d) for c in range(d))
-    return Code(f"d{d}", rows, sites)
+    code = Code(f"d{d}", rows, sites)
+    code.distance = d
+    code.site_of = site_of
+    return code
 
 
 def distance11_site(r, c):
@@ -63,8 +69,15 @@ def distance11_site(r, c):
     return 32 * (0, 1, 3, 4, 6, 7)[r // 2] + 16 * (r % 2) + c
 
 
-def distance11():
-    return rotated_surface_code(11, distance11_site)
+def distance11(variant=0):
+    if variant == 0:
+        return rotated_surface_code(11, distance11_site)
+    # Each lattice row in the top eleven sites of a 16-site group, checks 4 to 63, so the
+    # last groups of the column trees and the last checks of the row trees are in use
+    groups = (0, 1, 3, 4, 6, 7, 9, 10, 11, 13, 15)
+    code = rotated_surface_code(11, lambda r, c: 16 * groups[r] + 5 + c, 4)
+    code.name = "d11b"
+    return code
 
 
 def distance7(variant=0):
@@ -72,10 +85,14 @@ def distance7(variant=0):
     if variant == 0:
         pieces = (1, 2, 5, 7)
         code = rotated_surface_code(7, lambda r, c: 32 * pieces[r // 2] + 16 * (r % 2) + c + 4, 32)
-    else:
+    elif variant == 1:
         pieces = (0, 3, 4, 6)
         code = rotated_surface_code(7, lambda r, c: 32 * pieces[r // 2] + 16 * (r % 2) + 10 - c, 32)
-    code.name = f"d7{'ab'[variant]}"
+    else:
+        # X checks 8 to 31 and Z checks 40 to 63, both ending at the top of a tree group
+        groups = (1, 3, 5, 8, 11, 13, 15)
+        code = rotated_surface_code(7, lambda r, c: 16 * groups[r] + 9 + c, (8, 40))
+    code.name = f"d7{'abc'[variant]}"
     return code
 
 

@@ -6,10 +6,10 @@ import os
 import random
 import sys
 
-from bodkin_model import bits, decode, grow_cap, pacing_interval, syndrome
+from bodkin_model import bits, decode, grow_cap, pacing_interval, run_lane, syndrome
 from codes import (Code, chain_round, correction_address, col_address, col_writes, distance7, distance11,
                    gadgets, matrix_writes, row_address, row_writes, sample_round, weight_address,
-                   weight_writes)
+                   weight_word, weight_writes)
 from stimulus import BEAT, DRAIN, IDLE, READ, WRITE, Stream, frame_beats, write_case
 
 ID, PARAM, CTRL, STATUS, DECODES, FALLBACKS, FLAGGED = range(7)
@@ -493,6 +493,43 @@ def case_config(n, seed):
             code = swapped if patch < 8 else code_b
             traffic(stream, code, rng, 1, 0.12, 0.01, patches=[patch])
 
+    # Every weight table in turn: refused and performed writes, dropped and completed rounds
+    patch = 6
+    words = sorted({site // 8 for site in swapped.sites})
+    for table in range(8):
+        stream.drain()
+        table_weights = scattered(rng, 4 + table % 4, 1, 0.25)
+        load_weights(stream, table, table_weights, swapped.sites)
+        stream.write(0x10 + patch, patch_cfg(0, table))
+        beats = frame_beats((0, 0), 0, 0)
+        for beat in beats[:3]:
+            stream.beat(beat, patch)
+        other = (table + 4) % 8
+        word = words[table % len(words)]
+        stream.write(weight_address(table % 2, table, word), 0xFFFFFFFF)
+        stream.write(weight_address(1 - table % 2, other, 31 - table), 0x01234567 + table)
+        stream.read(STATUS)
+        stream.write(STATUS, 0x2)
+        stream.beat(beats[3], patch, True)
+        for beat in beats:
+            stream.beat(beat, patch)
+        stream.beat(beats[0], patch, True)
+        traffic(stream, swapped, rng, 1, 0.08, 0.01, patches=[patch])
+        stream.drain()
+        stream.read(STATUS)
+        stream.write(STATUS, 0x3)
+        stream.read(weight_address(table % 2, table, word))
+        stream.read(weight_address(1 - table % 2, other, 31 - table))
+        stream.write(weight_address(table % 2, table, word), weight_word(table_weights[table % 2], word))
+        stream.read(weight_address(table % 2, table, word))
+    stream.write(0x10 + patch, patch_cfg(0, 0))
+    log.append("Patch 6 steps through weight tables 0 to 7 with a drain between steps. Step t "
+               "loads table t, opens a frame on it and writes a weight word of that table "
+               "(refused) and one of table t + 4 modulo 8 (performed), then drops the frame "
+               "with rd_last on beat 3, sends a beat 4 without rd_last and one discarded beat, and "
+               "completes a round. After the drain STATUS shows FRAME_ERR but not BUSY, the "
+               "refused word reads back unchanged, and a write to the table is performed.")
+
     # ENABLE cleared inside a frame
     sample = sample_round(swapped, rng, 0.05, 0.005)
     beats = frame_beats(sample.syndromes, sample.loss, sample.leakage)
@@ -595,6 +632,18 @@ def case_malformed(n, seed):
     log.append("Patch 9: beat 4 without rd_last, and the next beat carries rd_last alone.")
     for patch in (9, 0, 1, 6, 9):
         good(patch)
+
+    # A well-formed frame inside the discarded beats
+    beats = beats_of()
+    for index in range(5):
+        stream.beat(beats[index], 10)
+    beats = beats_of()
+    for index in range(5):
+        stream.beat(beats[index], 11, index == 4)
+    log.append("Patch 10: beat 4 without rd_last, then a whole frame of patch 11 with rd_last on "
+               "its beat 4, which is discarded with the rest.")
+    good(11)
+    good(10)
     stream.drain()
     stream.read(STATUS)
     stream.write(STATUS, 0x3)
@@ -684,6 +733,8 @@ def case_registers(n, seed):
     stream.write(col_address(1, 1, 77, 1), 0)
     stream.read(col_address(1, 1, 77, 0))
     stream.read(col_address(1, 1, 77, 1))
+    stream.write(col_address(1, 1, 77, 1), 0)
+    stream.read(col_address(1, 1, 77, 0))
 
     # Weight words in every table of both bases
     for basis in (0, 1):
@@ -692,6 +743,11 @@ def case_registers(n, seed):
     for basis in (0, 1):
         for table in range(8):
             stream.read(weight_address(basis, table, (5 * table + basis) % 32))
+
+    # Clear the test words of configuration 1, so both forms agree before it decodes
+    stream.writes(row_writes(1, 0, 21, 0) + row_writes(1, 1, 42, 0) + col_writes(1, 0, 128, 0))
+    for address in (row_address(1, 0, 21, 0), row_address(1, 1, 42, 0), col_address(1, 0, 128, 0)):
+        stream.read(address)
 
     # A small code on configuration 1: two X checks and one Z check
     small_x = {10: (200, 201), 11: (201, 255)}
@@ -742,16 +798,127 @@ Register map and windows. ID and PARAM; writes to every read-only register;
 CTRL, STATUS and all 16 PATCH_CFG written with their unused bits set and read
 back masked; 14 unmapped addresses written and read as zero; a full word in each
 form, configuration and basis, with all pieces read back; staging of a single
-piece, invisible until the last piece, and cleared by it; a weight word in each
-table of both bases. A three-check code on configuration 1 then gives five
-decodes (patch 15 in all four slots, patch 14 once, one of them flagged by a
-lit check outside the touched set), whose corrections are read through the
-window after a drain, with a write to that read-only window. Last, STATUS
-bits: FRAME_ERR from a frame with rd_last on beat 0, REFUSED from a row write
-to configuration 1 while patch 3 has a frame open on it, each cleared by its
-own write of 1, with BUSY and the reserved bit 2 unaffected by writes; the
-decode counters are read after each drain.
+piece, invisible until the last piece and cleared by it, so that a second
+last-piece write of the same word leaves the other pieces zero, in both forms;
+a weight word in each table of both bases. The test words of configuration 1
+are then written back to zero, so that its row and column forms agree. A
+three-check code on configuration 1 gives five decodes (patch 15 in all four
+slots, patch 14 once, one of them flagged by a lit check outside the touched
+set), whose corrections are read through the window after a drain, with a
+write to that read-only window. Last, STATUS bits: FRAME_ERR from a frame with
+rd_last on beat 0, REFUSED from a row write to configuration 1 while patch 3
+has a frame open on it, each cleared by its own write of 1, with BUSY and the
+reserved bit 2 unaffected by writes; the decode counters are read after each
+drain.
 """
+    return stream, text
+
+
+def case_dense(n, seed):
+    rng = random.Random(seed)
+    large = distance11(1)
+    small = distance7(2)
+    codes = (large, small)
+    weights = scattered(rng, 6, 2, 0.15)
+    stream = Stream(n)
+    prologue(stream)
+    load(stream, 0, large)
+    load(stream, 1, small)
+    load_weights(stream, 3, weights, large.sites + small.sites)
+    set_patches(stream, [patch_cfg(0, 3)] * 8 + [patch_cfg(1, 3)] * 8)
+    cheap_weight = 3
+    stream.write(CTRL, ctrl(cheap_weight))
+    tables = tuple(code.tables(weights) for code in codes)
+    log = []
+    reads = []
+    frames = 0
+
+    def send(cfg, syndromes, loss=0, leakage=0, patch=None):
+        nonlocal frames
+        if patch is None:
+            patch = (frames % 6 + 8) if cfg else frames % 8
+        frames += 1
+        stream.frame(patch, syndromes, loss, leakage)
+        for _ in range(2):
+            if reads:
+                stream.read(reads.pop(0))
+
+    def draw(code, cfg, erasure_rate, pauli_rate, keep):
+        while True:
+            sample = sample_round(code, rng, erasure_rate, pauli_rate)
+            if keep(sample, cfg, decode(sample.syndromes, sample.erasure, tables[cfg], cheap_weight, n)):
+                return sample
+
+    def solved(sample, cfg, result):
+        return result.fallback_used and not result.flag and any(result.corrections)
+
+    def anything(sample, cfg, result):
+        return True
+
+    # Fill patches 14 and 15 with corrections to read back while the output streams
+    for round_index in range(4):
+        for patch in (14, 15):
+            sample = draw(small, 1, 0.10, 0.02, solved)
+            send(1, sample.syndromes, sample.loss, sample.leakage, patch)
+    stream.drain()
+    reads = [correction_address(basis, slot, patch, piece)
+             for slot in range(4) for patch in (14, 15) for basis in (1, 0) for piece in range(8)]
+    log.append("Patches 14 and 15 fill all four slots with configuration 1 rounds that the array "
+               "solves, and a drain follows. From here on two correction-window reads of these "
+               "entries, Z basis first, follow every frame until all 128 pieces are read.")
+
+    # Fault every site of configuration 1 in turn, with the three sites above it lost
+    d = small.distance
+    for r in range(d):
+        for c in range(d):
+            fault = 1 << small.site_of(r, c)
+            erasure = sum(1 << small.site_of(r - 1, k) for k in (c - 1, c, c + 1) if r > 0 and 0 <= k < d)
+            send(1, tuple(syndrome(small.rows[b], fault) for b in (0, 1)), loss=erasure)
+    log.append(f"Every one of the {d * d} sites of configuration 1 carries a Y fault in turn, with "
+               "the up to three sites of the lattice row above it lost, so that the edges and "
+               "corners of the lattice, and of both index trees, come up one at a time.")
+
+    # Run heavy traffic on both configurations
+    rates = ((0.05, 0.01), (0.10, 0.02))
+    for index in range(48):
+        cfg = index % 2
+        sample = draw(codes[cfg], cfg, *rates[cfg], solved if index % 3 else anything)
+        send(cfg, sample.syndromes, sample.loss, sample.leakage)
+    log.append("48 rounds alternate between configuration 0 (patches 0 to 7, erasure 5%, Pauli 1%) "
+               "and configuration 1 (patches 8 to 13, erasure 10%, Pauli 2%). Two of every three "
+               "are redrawn until the array solves them with a non-zero correction.")
+
+    # Fill the array past row 11 from the X side
+    def wide(sample, cfg, result):
+        x_lane = run_lane(sample.syndromes[0], sample.erasure, tables[cfg][0], grow_cap(n))
+        return solved(sample, cfg, result) and len(x_lane.rows) >= 12 and result.rows > len(x_lane.rows) \
+            and result.columns >= 12
+
+    corner = Code("d11b-corner", large.rows,
+                  [large.site_of(r, c) for r in range(6, 11) for c in range(6, 11)])
+    for index in range(24):
+        cfg = index % 2
+        code, erasure_rate, pauli_rate = (corner, 0.35, 0.05) if cfg == 0 else (small, 0.20, 0.03)
+        sample = draw(code, cfg, erasure_rate, pauli_rate, wide)
+        send(cfg, sample.syndromes, sample.loss, sample.leakage)
+    log.append("24 rounds, alternately on configuration 0 with faults only in the lower-right "
+               "quarter of the lattice (erasure 35%, Pauli 5%) and on configuration 1 (erasure "
+               "20%, Pauli 3%), each redrawn until the X lane leaves at least 12 rows, the Z lane "
+               "some, the array at least 12 columns and the array solves it.")
+    if reads:
+        sys.exit("error: dense: correction-window reads left over")
+    stream.drain()
+    counters(stream)
+    text = """
+Dense decodes on two placements chosen for the ends of the index trees. Configuration
+0 holds a distance-11 code whose lattice rows sit in the top eleven sites of
+16-site groups, with checks 4 to 63 in both bases. Configuration 1 holds a
+distance-7 code of the same kind with X checks 8 to 31 and Z checks 40 to 63.
+Weight table 3 has about 15% of the sites at weight 2 and the rest at 6, and
+CHEAP_WEIGHT is 3. Patches 0 to 7 use configuration 0 and patches 8 to 15
+configuration 1, all on table 3. The frames go back to back. In order:
+
+""" + "\n".join(f"- {line}" for line in log)
     return stream, text
 
 
@@ -763,6 +930,7 @@ CASES = {
     "config": case_config,
     "malformed": case_malformed,
     "registers": case_registers,
+    "dense": case_dense,
 }
 
 

@@ -1772,6 +1772,31 @@ module bodkin_tb;
     end
   endfunction
 
+  // Core reset while ingest discards the beats after a beat 4 without rd_last
+  task automatic reset_while_discarding();
+    logic [3:0] patch;
+    patch = 4'd2;
+    $display("[bench] rst_n while ingest discards beats");
+    add_write(ADDR_CTRL, 32'h31, "enable before the malformed frame");
+    for (int beat = 0; beat < 5; beat++) add_zero(patch, beat, 1'b0, "beat 4 without rd_last");
+    add_zero(patch, -1, 1'b0, "discarded beat");
+    add_simple(OP_SYNC, 0, "");
+    run_program("malformed frame");
+    if (!parse_discarding) fail("reset while discarding: the bench's parser is not discarding");
+    reset_pulse(RESET_CORE);
+    wait (rst_n === 1'b1);
+    repeat (3) @(posedge reg_clk);
+
+    // The next frame after the reset is a frame of its own
+    add_read(ADDR_STATUS, 32'h0, "STATUS after rst_n while discarding");
+    add_write(ADDR_CTRL, 32'h31, "enable after rst_n");
+    add_zero_beats(patch, 0, 4);
+    add_simple(OP_DRAIN, 0, "good frame after rst_n while discarding");
+    add_read(ADDR_DECODES, 32'd1, "DECODES after the good frame");
+    add_read(ADDR_STATUS, 32'h0, "STATUS after the good frame");
+    run_program("good frame after rst_n while discarding");
+  endtask
+
   // Case traffic with resets at random points, then a clean pass
   task automatic case_with_resets(input string name, input int kind, input int count);
     load_case(name);
@@ -1965,6 +1990,11 @@ module bodkin_tb;
         add_config_checks();
         run_program("configuration");
       end
+      "dense": begin
+        readout_gap_percent = 10;
+        run_case(case_for("dense"));
+        if (syndromes_checked == 0) fail("dense: no correction was checked against its syndrome");
+      end
       "malformed": begin
         readout_gap_percent = 20;
         ready_mode = READY_RANDOM;
@@ -1988,6 +2018,7 @@ module bodkin_tb;
       "reset_core": begin
         readout_gap_percent = 5;
         case_with_resets(case_for("burst"), RESET_CORE, 2);
+        reset_while_discarding();
         reset_sweep(RESET_CORE);
       end
       "reset_reg": begin
@@ -2053,6 +2084,10 @@ module bodkin_tb;
     if (pending.size() != 0 || out_beat != 0) fail($sformatf("%0d patch-rounds still undelivered at the end", pending.size()));
     if (parse_position != 0 || parse_discarding) fail("a frame is left unfinished at the end");
     report_latency();
+    if (core_resets_applied == 0 && reg_resets_applied == 0 && syndromes_unchecked != 0) begin
+      fail($sformatf("%0d corrections could not be checked in full against their syndrome in a run without resets",
+                     syndromes_unchecked));
+    end
     finish_run();
   end
 

@@ -28,7 +28,7 @@ def run(code, flips=(0, 0), erasure=0, syndromes=None, n=48, weights=None, cheap
     return result, syndromes
 
 
-@pytest.mark.parametrize("make_code", [distance11, distance7])
+@pytest.mark.parametrize("make_code", [distance11, distance7, lambda: distance11(1), lambda: distance7(2)])
 @pytest.mark.parametrize("n", [32, 42, 48, 52])
 def test_unflagged_corrections_reproduce_syndrome(make_code, n):
     code = make_code()
@@ -303,3 +303,16 @@ def test_array_matches_brute_force():
         assert array.inconsistent == (not solutions)
         if solutions:
             assert solutions == [array.solution[0]]
+
+
+def test_placements_reach_the_tree_ends():
+    large, small = distance11(1), distance7(2)
+    assert (min(large.checks(0)), max(large.checks(0)), max(large.checks(1))) == (4, 63, 63)
+    assert (min(small.checks(0)), max(small.checks(0))) == (8, 31)
+    assert (min(small.checks(1)), max(small.checks(1))) == (40, 63)
+    for code in (large, small):
+        assert len(set(code.sites)) == code.distance ** 2
+        assert {190, 191, 249, 250} <= set(code.sites)
+        for basis in (0, 1):
+            assert all(word.bit_count() in (2, 4) for word in code.rows[basis] if word)
+            assert all(col.bit_count() in (1, 2) for q, col in enumerate(code.cols(basis)) if q in code.sites)

@@ -7,7 +7,7 @@ import pytest
 
 from codes import distance7, gadgets, matrix_writes, row_address, weight_address, weight_writes
 from gen_cases import CASES
-from stimulus import (BUSY, FRAME_ERR, REFUSED, Block, Stream, StreamError, TimingDependent,
+from stimulus import (BUSY, FRAME_ERR, READ, REFUSED, Block, Stream, StreamError, TimingDependent,
                       frame_beats, read_hex, replay)
 
 CASE_ROOT = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
@@ -119,6 +119,34 @@ def test_malformed_frames_take_no_slot():
     assert stream.block.round_counter[2] == 1 and stream.decodes[-1].slot == 0
 
 
+def test_whole_frame_after_a_long_frame_is_discarded():
+    stream, code = loaded_stream()
+    beats = frame_beats((0, 0), 0, 0)
+    for payload in beats:
+        stream.beat(payload, 4)
+    for index, payload in enumerate(beats):
+        stream.beat(payload, 5, index == 4)
+    assert not stream.block.discarding and not stream.decodes and stream.block.dropped == 1
+    stream.frame(5, (0, 0))
+    assert stream.decodes[-1].frame.patch == 5 and stream.decodes[-1].slot == 0
+
+
+def test_dropped_rounds_on_every_table_end_in_a_drain():
+    stream, code = loaded_stream()
+    beats = frame_beats((0, 0), 0, 0)
+    for table in range(8):
+        stream.writes(weight_writes(0, table, [3] * 256, code.sites))
+        stream.write(0x0010, table << 4)
+        for payload in beats[:3]:
+            stream.beat(payload, 0)
+        stream.write(weight_address(0, table, 4), 0)
+        stream.beat(beats[3], 0, True)
+        stream.drain()
+        stream.write(weight_address(0, table, 4), 0)
+    assert stream.block.refusals == 8 and stream.block.dropped == 8
+    assert stream.read(0x0003) == REFUSED | FRAME_ERR
+
+
 def test_param_register():
     assert Block(48).read(0x0001) == 0x00D8A430
     assert Block(32).read(0x0001) == 218 << 16 | 182 << 8 | 32
@@ -171,6 +199,16 @@ def test_generation_is_repeatable(name):
     first, _ = CASES[name](48, 1)
     second, _ = CASES[name](48, 1)
     assert first.entries == second.entries and first.block.outputs == second.block.outputs
+
+
+def test_dense_case_reaches_the_tree_ends():
+    stream, text = CASES["dense"](32, 1)
+    results = [entry.result for entry in stream.decodes]
+    assert len(results) == 129 and sum(r.fallback_used and not r.flag for r in results) > 100
+    wide = [entry for entry in stream.decodes[-24:] if entry.result.rows >= 13 and entry.result.columns >= 12]
+    assert len(wide) == 24
+    reads = [e for e in stream.entries if e[0] == READ and 0x4000 <= e[3] >> 32 & 0xFFFF < 0x4400]
+    assert len(reads) == 128
 
 
 @pytest.mark.parametrize("n", [32, 52])
