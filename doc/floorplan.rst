@@ -24,7 +24,7 @@ twin (``DFFHQNx1`` as ``SDFHx1``, and so on). The core is then::
     height    = core area / width, in whole rows (0.27 um)
 
 The die adds a margin of 2.16 um on every side, which holds the pins. The 18
-macros take 14,252.3 um2. For the synthesized netlist of 58,533 cells the step
+macros take 14,252.3 um2. For the synthesized netlist of 51,540 cells the step
 reports:
 
 .. list-table::
@@ -33,15 +33,15 @@ reports:
    * - Figure
      - Value
    * - Standard cells after scan
-     - 9,555.1 um2 (14,007 plain flops counted as scan flops)
+     - 8,097.2 um2 (11,762 plain flops counted as scan flops)
    * - Macros
      - 14,252.3 um2
    * - Core
-     - 278.640 x 185.760 um
+     - 269.946 x 180.090 um
    * - Die
-     - 282.960 x 190.080 um
+     - 274.266 x 184.410 um
    * - Utilization at the start
-     - 46.00%
+     - 45.97%
 
 Each floorplan run copies the netlist into its folder (``netlist.v``) and
 remakes the outline when that copy is newer, so a synthesis that lands during
@@ -74,12 +74,32 @@ the pins over that track density, plus a 2 um keep-out on each side:
      - 14.57 um
    * - Weights to correction macro, at each east corner
      - 75 + 521
-     - 14.10 um
+     - 14.10 um (20.06 um as placed)
 
-Rows narrower than 14 um get no tap cell, so rows in the column-form,
-round-buffer and corner channels are removed and those channels carry wires
-only. The row-form channels keep their rows, and the lanes' registers at the
-macro outputs can sit in them.
+Every channel keeps its rows, even the column-form channel with 4.6 um of rows
+between its keep-outs, because each row piece has a tap cell at both ends (see
+`Keep-outs and taps`_). The rows give the spare cells a place in every channel.
+The placer also puts logic there, and after placement the rows are filled as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows
+     - Width between keep-outs
+     - Logic
+   * - Ingest strip, west of the round buffer
+     - 14.0 um
+     - 4.6%
+   * - Round-buffer channel
+     - 10.5 um
+     - 23.6%
+   * - Column-form channel, north and south
+     - 4.6 um
+     - 6.5% and 6.1%
+   * - Row-form channel, north and south
+     - 17.7 um
+     - 10.6% and 42.3%
 
 Macros
 ------
@@ -115,10 +135,15 @@ may change without any edit. Within a role, macros are taken in name order.
    * - Corrections
      - 2 x ``fakeram7_64x256``
      - R0
-     - north-east and south-east corners, pins facing assembly
+     - north-east and south-east corners, 5.4 um from the east core edge, pins
+       facing assembly
 
-Band macros and corner macros are flush with the core edge, which leaves no
-short rows above or below them. The stacked register files step by 28.032 um,
+Band macros are flush with the core edge, which leaves no short rows above or
+below them. The correction macros are flush with the north or south edge, but
+stand their keep-out and 3.4 um of rows away from the east edge. Flush with
+the east edge as well, a correction macro's outer corner would lie 35 um from
+the nearest row, which no spare cell can bring within the specification's
+20 um (see `Spare cells`_). The stacked register files step by 28.032 um,
 the macro height rounded up to whole M4 tracks, because placing a macro moves
 it onto the M4 track grid. A macro that the snap pushes past the core edge is
 stepped back by whole tracks.
@@ -127,7 +152,7 @@ The lanes' bands hold, from west to east, the row-form pair, the pin window,
 the column-form pair and the weight macro. The window is centred on the south
 edge where the round buffer and the corner channel leave room, otherwise as
 close to the middle as they allow. On the present netlist it spans 141.60 to
-162.88 um, and its centre lies 11 um east of the middle. The bands need this
+162.88 um, and its centre lies 15 um east of the middle. The bands need this
 core width:
 
 .. list-table::
@@ -151,10 +176,12 @@ core width:
      - 14.10 um
    * - Correction macro
      - 33.25 um
+   * - East strip (keep-out and 3.4 um of rows)
+     - 5.40 um
    * - Total
-     - 258.59 um
+     - 263.99 um
 
-At 3:2 and 46% that width needs at least 6,250 um2 of standard cells after
+At 3:2 and 46% that width needs at least 7,120 um2 of standard cells after
 scan. With a smaller netlist the script stops and says how much width is
 missing.
 
@@ -163,8 +190,8 @@ between the pin window's east edge and the corner channel, and sized for the
 array's cells at a density of 0.6. The region holds the ``u_elim`` registers
 and the unnamed logic that feeds them, traced back to registers, ports and
 macros, because synthesis keeps hierarchical names on registers only. On the
-present netlist that is 4,358 registers and 12,307 other cells, 2,860 um2, in
-a region 69 um on a side. Other cells stay out of it. Without the region the
+present netlist that is 2,582 registers and 7,477 other cells, 1,654 um2, in
+a region 52.5 um on a side. Other cells stay out of it. Without the region the
 placer spreads the array's registers over 130 um, with their centre 23 um
 north of the mid-line. With it they lie within 30 um of the mid-line, the
 worst setup slack after placement is the same, and the wire length grows by
@@ -175,11 +202,132 @@ logic away from the east pins.
 Keep-outs and taps
 ------------------
 
-Rows are cut 2 um from every macro edge, which is the macros' keep-out, and
-row pieces under 14 um are dropped. Tap cells are placed every 25 um along the
-rows, under the 30 um that sign-off allows. Placement runs at a target density
-of 0.55. After placement the row-form channels are filled to 8% (north) and
-38% (south), below that density, so no placement blockage is set in them.
+Rows are cut 2 um from every macro edge, which is the macros' keep-out. Tap
+cells are placed every 25 um along the rows, under the 30 um that sign-off
+allows, and the end cap of every row piece is a tap cell too. A piece between
+two macros therefore has a tap at each end, however narrow it is, and only
+pieces under 3 um, too short for a spare cell, are dropped. The early sign-off
+run finds every placed cell within reach of a tap. Placement runs at a target
+density of 0.55. Every channel is filled below that density after placement
+(see `Channels`_), so no placement blockage is set in them.
+
+Spare cells
+-----------
+
+Spare cells are added after global placement and before the scan chains are
+stitched, so that every spare scan flop joins a chain. A cluster holds a low
+tie cell and one each of ``INVx1``, ``BUFx2``, ``NAND2xp5``, ``NOR2xp33``,
+``AND2x2``, ``OR2x2``, ``XOR2xp5``, ``AOI21xp5``, ``OAI21xp5``, ``AO22x1`` and
+``SDFHx1``, all of the L flavour. ``AO22x1`` with the cluster's inverter forms
+the multiplexer. Clusters are aimed at these points, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Points
+     - Rule
+     - Clusters on the present netlist
+   * - Grid
+     - 11 columns by 7 rows over the core (24.5 by 25.7 um, from a 26 um
+       pitch), less the points on a macro or its keep-out
+     - 45
+   * - Macro edges
+     - the midpoint of every macro edge over 40 um that faces free core
+     - 20
+   * - Channels
+     - a column at 13 um steps down every channel under 28 um between two
+       macros
+     - 38
+   * - Coverage
+     - the point farthest from every cluster, one at a time, until all points
+       are within reach
+     - 72
+
+Each cell of a cluster goes on the free site nearest the cluster's point,
+widest cell first. A cluster aimed at a point in a macro therefore lands on the
+nearest row, against the keep-out. The cells are fixed (FIRM) where they land,
+so that legalization and the later steps keep the coverage that was measured
+when they were placed. A spare cell lies either wholly inside the array region,
+and is then a member of it, or wholly outside.
+
+For the coverage points, the script measures a 0.5 um grid over the core and
+takes, for each point, the farthest cell of the nearest cluster. It adds
+clusters until every point is within 19.64 um, the specification's 20 um less
+half the grid's diagonal, so that the points between grid points are covered
+too. Where the rows keep a point farther than that, the cluster at the nearest
+row is all that can be done, and the placement log says how far the worst point
+remains.
+
+The area share comes out above 2% on its own, because the coverage needs more
+clusters than the area does. Where the clusters fall short of 2%, as they would
+on a larger netlist, every cluster gets extra gates (``NAND2xp5``,
+``NOR2xp33``, ``INVx1``, ``AOI21xp5``, ``OAI21xp5`` and ``BUFx2``, in turn)
+until the spares reach 2%.
+
+You check a placed run with::
+
+    python3 scripts/spare_coverage.py --def build/flow/RUN/placed.def
+
+It prints the farthest point for each type and the area share, and exits with
+1 when a point lies beyond 20 um of some type or the share is under 2%. Each
+uncovered area is then listed with its bounds, the macros that it lies in, its
+worst point and that point's distance from the nearest row. Points are taken
+on a 1 um grid from the core's lower-left corner (``--step`` sets it), in die
+coordinates.
+
+Run ``sc6`` on the present netlist gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Farthest point (um)
+     - Distance
+   * - ``INVx1``
+     - 70.2, 162.2
+     - 19.4 um
+   * - ``BUFx2``
+     - 70.2, 162.2
+     - 19.2 um
+   * - ``NAND2xp5``
+     - 250.2, 28.2
+     - 19.2 um
+   * - ``NOR2xp33``
+     - 70.2, 162.2
+     - 19.3 um
+   * - ``AND2x2``
+     - 70.2, 162.2
+     - 19.2 um
+   * - ``OR2x2``
+     - 250.2, 28.2
+     - 19.1 um
+   * - ``XOR2xp5``
+     - 70.2, 162.2
+     - 19.2 um
+   * - ``AOI21xp5``
+     - 250.2, 28.2
+     - 19.2 um
+   * - ``OAI21xp5``
+     - 70.2, 162.2
+     - 19.3 um
+   * - ``AO22x1``
+     - 250.2, 28.2
+     - 19.2 um
+   * - ``SDFHx1``
+     - 70.2, 162.2
+     - 19.6 um
+
+The 175 clusters take 214.3 um2, 2.55% of the 8,395.9 um2 of other cells, and
+the check passes at a 0.25 um step as well. The tightest points lie on the
+centre lines of the six ``fakeram7_64x256`` macros (33.25 um wide), 18.6 um
+from the rows on either side. A spare scan flop, 1.35 um wide beside the tap at
+the row end, can come no nearer than 19.4 um to such a point, so the long edges
+of these macros need a spare scan flop every 6 um of their height. Of the 72
+coverage clusters, 40 stand beside the row-form macros and 21 beside the
+correction macros. With
+the correction macros flush with the east edge (run ``sc3``), 963 points in
+their outer corners stayed beyond 20 um, 34.3 um from the nearest row, and the
+farthest lay 35.3 um from a spare scan flop.
 
 Pins
 ----

@@ -134,11 +134,16 @@ foreach name $round_buffer index {0 1 2 3 4 5} {
   }
 }
 
+# Keep the correction macros off the east edge by their keep-out and 3.4 um of rows, above the
+# 3 um that the tap step keeps. Flush with the edge, their far corners would lie 35 um from any
+# row, out of the spare cells' 20 um reach.
+set east_strip [expr {$halo + 3.4}]
+set corner_x [expr {$core_x1 - $row_width - $east_strip}]
+
 # Lay out the lane bands from west to east, row-form pair, pin window, column-form pair and
 # weights, with the window centred where the round buffer and the corner channel leave room
 set row_pair [expr {2 * $row_width + $row_channel}]
 set col_group [expr {2 * $col_width + $col_channel + $weight_width}]
-set corner_x [expr {$core_x1 - $row_width}]
 set band_min [expr {$round_x1 + 2 * $halo}]
 set band_max [expr {$corner_x - $corner_channel - $col_group - $window_width - $row_pair}]
 set band_x0 [expr {min($band_max, max($band_min, $mid_x - $window_width / 2 - $row_pair))}]
@@ -152,6 +157,8 @@ set col_x1 [expr {$col_x0 + 2 * $col_width + $col_channel}]
 set band_x1 [expr {$col_x1 + $weight_width}]
 puts [format "Floorplan: lane bands from %.2f to %.2f um, pin window %.2f to %.2f um (core middle %.2f um)" \
   $band_x0 $band_x1 $window_x0 $window_x1 $mid_x]
+puts [format "Floorplan: corner channel %.2f um, correction macros from %.2f um, %.2f um from the east core edge" \
+  [expr {$corner_x - $band_x1}] $corner_x $east_strip]
 
 # Place the X lane along the north edge and the Z lane at the same x along the south edge
 foreach lane {x z} {

@@ -43,6 +43,8 @@ def read_def(path):
     rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
     if not rows:
         raise SystemExit("spare coverage: no ROW statements in the DEF")
+    row_boxes = [(int(r[0]) / units, int(r[1]) / units,
+                  (int(r[0]) + int(r[2]) * int(r[4])) / units, int(r[1]) / units + 0.270) for r in rows]
     x_low = min(int(r[0]) for r in rows) / units
     y_low = min(int(r[1]) for r in rows) / units
     x_high = max(int(r[0]) + int(r[2]) * int(r[4]) for r in rows) / units
@@ -58,7 +60,58 @@ def read_def(path):
             name = match.group(1).replace("\\", "")
             components.append((name, match.group(2), int(match.group(3)) / units,
                                int(match.group(4)) / units, match.group(5)))
-    return (x_low, y_low, x_high, y_high), components
+    return (x_low, y_low, x_high, y_high), components, row_boxes
+
+
+def report_uncovered(points, worst_distance, worst_kind, columns, rows, args, macros, row_boxes):
+    """Print each connected area of points beyond the limit for some spare type"""
+    uncovered = (worst_distance > args.max_distance).reshape(rows, columns)
+    if not uncovered.any():
+        return
+    label = np.zeros(uncovered.shape, dtype=int)
+    areas = []
+    for start in zip(*np.nonzero(uncovered)):
+        if label[start]:
+            continue
+        label[start] = len(areas) + 1
+        stack = [start]
+        members = []
+        while stack:
+            row, column = stack.pop()
+            members.append(row * columns + column)
+            for next_row, next_column in ((row + 1, column), (row - 1, column), (row, column + 1), (row, column - 1)):
+                if 0 <= next_row < rows and 0 <= next_column < columns and uncovered[next_row, next_column] \
+                        and not label[next_row, next_column]:
+                    label[next_row, next_column] = len(areas) + 1
+                    stack.append((next_row, next_column))
+        areas.append(np.array(members))
+
+    # Name where each area lies and how far its worst point is from the nearest row
+    boxes = np.array(row_boxes)
+    plural = "" if len(areas) == 1 else "s"
+    print(f"spare coverage: {len(areas)} uncovered area{plural}, {int(uncovered.sum())} points beyond "
+          f"{args.max_distance:.0f} um")
+    for number, members in enumerate(sorted(areas, key=lambda m: -worst_distance[m].max()), start=1):
+        area_points = points[members]
+        worst = members[int(np.argmax(worst_distance[members]))]
+        x, y = points[worst]
+        inside = []
+        for name, x0, y0, x1, y1 in macros:
+            count = int(((area_points[:, 0] >= x0) & (area_points[:, 0] <= x1)
+                         & (area_points[:, 1] >= y0) & (area_points[:, 1] <= y1)).sum())
+            if count:
+                inside.append((count, name))
+        in_macros = sum(count for count, _ in inside)
+        place = ", ".join(f"{count} in {name}" for count, name in sorted(inside, reverse=True))
+        if in_macros < len(members):
+            place = ", ".join(filter(None, [place, f"{len(members) - in_macros} outside macros"]))
+        dx = np.maximum(np.maximum(boxes[:, 0] - x, x - boxes[:, 2]), 0.0)
+        dy = np.maximum(np.maximum(boxes[:, 1] - y, y - boxes[:, 3]), 0.0)
+        to_row = float(np.sqrt(dx ** 2 + dy ** 2).min())
+        print(f"spare coverage: area {number}: x {area_points[:, 0].min():.1f} to {area_points[:, 0].max():.1f}, "
+              f"y {area_points[:, 1].min():.1f} to {area_points[:, 1].max():.1f} um, {len(members)} points "
+              f"({place}); worst {worst_distance[worst]:.1f} um ({worst_kind[worst]}) at ({x:.1f}, {y:.1f}), "
+              f"{to_row:.1f} um from the nearest row")
 
 
 def main():
@@ -75,7 +128,7 @@ def main():
         platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
         lefs = glob.glob(os.path.join(platform, "*.lef"))
     sizes, classes = read_lef_sizes(lefs)
-    (x_low, y_low, x_high, y_high), components = read_def(args.def_file)
+    (x_low, y_low, x_high, y_high), components, row_boxes = read_def(args.def_file)
     print(f"spare coverage: core {x_high - x_low:.1f} x {y_high - y_low:.1f} um, {len(components)} placed instances")
 
     # Sort spare cells by type and add up the areas
@@ -83,12 +136,18 @@ def main():
     spare_area = 0.0
     cell_area = 0.0
     missing = set()
-    for name, master, x, y, _orient in components:
+    macros = []
+    for name, master, x, y, orient in components:
         if master not in sizes:
             missing.add(master)
             continue
         width, height = sizes[master]
-        if classes.get(master) == "BLOCK" or SKIPPED_CELLS.match(master):
+        if classes.get(master) == "BLOCK":
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            macros.append((name, x, y, x + width, y + height))
+            continue
+        if SKIPPED_CELLS.match(master):
             continue
         match = SPARE_NAME.match(name)
         if match:
@@ -108,6 +167,8 @@ def main():
     grid_x, grid_y = np.meshgrid(xs, ys)
     points = np.stack([grid_x.ravel(), grid_y.ravel()], axis=1)
     failures = 0
+    worst_distance = np.zeros(len(points))
+    worst_kind = np.full(len(points), "", dtype=object)
     for kind in SPARE_TYPES:
         centres = np.array(spare_centres[kind])
         if len(centres) == 0:
@@ -119,12 +180,17 @@ def main():
             block = centres[start:start + 64]
             distance = np.sqrt(((points[:, None, :] - block[None, :, :]) ** 2).sum(axis=2)).min(axis=1)
             nearest = np.minimum(nearest, distance)
+        farther = nearest > worst_distance
+        worst_distance[farther] = nearest[farther]
+        worst_kind[farther] = kind
         worst = int(np.argmax(nearest))
         verdict = "ok" if nearest[worst] <= args.max_distance else "FAIL"
         if verdict == "FAIL":
             failures += 1
         print(f"spare coverage: {kind:9s} {len(centres):4d} cells, farthest point "
               f"({points[worst][0]:.1f}, {points[worst][1]:.1f}) at {nearest[worst]:.1f} um  {verdict}")
+
+    report_uncovered(points, worst_distance, worst_kind, len(xs), len(ys), args, macros, row_boxes)
 
     share = 100.0 * spare_area / cell_area if cell_area > 0 else 0.0
     verdict = "ok" if share >= args.min_share else "FAIL"

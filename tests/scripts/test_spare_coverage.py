@@ -9,12 +9,16 @@ TYPES = ["TIELOx1", "INVx1", "BUFx2", "NAND2xp5", "NOR2xp33", "AND2x2", "OR2x2",
          "XOR2xp5", "AOI21xp5", "OAI21xp5", "AO22x1", "SDFHx1"]
 
 
-def write_def(path, cluster_points, filler_cells):
+def write_def(path, cluster_points, filler_cells, macro=False):
     units = 1000
     rows = []
-    for index in range(222):
-        rows.append(f"ROW ROW_{index} asap7sc7p5t 0 {index * 270} N DO 500 BY 1 STEP 54 0 ;")
     components = []
+    for index in range(222):
+        # Cut the rows beside a register file in the top right corner
+        sites = 345 if macro and index * 270 >= 32000 else 500
+        rows.append(f"ROW ROW_{index} asap7sc7p5t 0 {index * 270} N DO {sites} BY 1 STEP 54 0 ;")
+    if macro:
+        components.append("- u_macro fakeregfile_64x64 + FIXED ( 18640 32000 ) N ;")
     for cluster, (x, y) in enumerate(cluster_points):
         for position, kind in enumerate(TYPES):
             components.append(f"- spare_{cluster}_{position}_{kind} {kind}_ASAP7_75t_L + PLACED ( {int((x + position * 0.3) * units)} {int(y * units)} ) N ;")
@@ -58,3 +62,14 @@ def test_low_area_share_fails(tmp_path):
     code, output = run(path)
     assert code == 1
     assert "of cells  FAIL" in output
+
+
+def test_uncovered_area_is_located(tmp_path):
+    path = tmp_path / "macro.def"
+    write_def(path, grid()[:-2], 100, macro=True)
+    code, output = run(path)
+    assert code == 1
+    lines = [line for line in output.splitlines() if "area 1:" in line]
+    assert len(lines) == 1
+    assert "in u_macro" in lines[0]
+    assert "8.4 um from the nearest row" in lines[0]
