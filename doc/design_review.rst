@@ -26,15 +26,15 @@ Findings R1 to R12
      - Beat 4 is accepted only after a pacing interval (218 cycles at the chosen 32 rows, see
        D1), so the lanes and the array are always free in time. Latency is
        stated with ``pf_ready`` high.
-     - Bench runs ``burst`` and ``workload``, ``FIGURE latency_cycles`` at
-       most 240 (not yet run)
+     - Bench runs ``burst`` and ``workload`` pass, largest
+       ``FIGURE latency_cycles`` 232 over all runs (CI, commit cebdb3e)
    * - R2
      - With the output stalled and four rounds in flight, round r+4 of a patch
        maps to the slot of round r's undelivered correction and overwrites it.
      - high
      - Beat 4 waits until its slot was released by the earlier Z basis
        ``pf_last``.
-     - Bench run ``stall`` (not yet run)
+     - Bench run ``stall`` passes (CI, commit cebdb3e)
    * - R3
      - Sizing ``ELIM_ROWS`` by cell count alone can pick 63 or 64 rows, where
        the grow and peel cap is shorter than the weight fetch.
@@ -42,8 +42,8 @@ Findings R1 to R12
      - ``ELIM_ROWS`` is limited to 32 to 52, and the cycle budget
        ``GROW_CAP`` is derived from it so that the worst case stays under 240
        cycles.
-     - Model rate sweep (runs/, model rates) and the worst-case latency of the
-       bench at the chosen setting (not yet run)
+     - Model rate sweep (runs/, model rates); 32 rows chosen (runs/,
+       ELIM_ROWS choice); bench latency at most 232 at that setting
    * - R4
      - Columns of erased qubits only: a cycle c1-q1-c2-q2-c3-q3 with q1 erased
        and a fault on q2 is flagged, and a capped growth that omits checks
@@ -51,15 +51,15 @@ Findings R1 to R12
      - high
      - Columns are every leftover support qubit; rows are every check that
        they touch; every done check's parity is checked.
-     - Model tests and bench run ``array``, with the syndrome check on every
-       unflagged correction (not yet run)
+     - Model tests and bench run ``array`` pass, with the syndrome check on
+       every unflagged correction (CI, commit cebdb3e)
    * - R5
      - A patch switched between configurations while its rounds are in
        flight is peeled with one matrix and eliminated with the other.
      - high
      - Configuration and weight table are latched at beat 0. A write to a
        configuration or table in use is refused with a sticky bit.
-     - Bench run ``config`` (not yet run)
+     - Bench run ``config`` passes (CI, commit cebdb3e)
    * - R6
      - B's stop term on a fixed-count sequencer hangs or runs on, and stale
        pivot records give wrong corrections.
@@ -67,37 +67,40 @@ Findings R1 to R12
      - The sequencer ends the pass whenever ``step_enable`` falls, pivot
        records clear at load, the solution is read by the row's recorded
        pivot, and assembly takes a done handshake.
-     - Bench run ``array`` (a pass with nothing left after its first pivot);
-       the B patch under the full bench (B stepping, not built yet)
+     - Bench run ``array`` passes, with a pass that has nothing left after
+       its first pivot; the B patch under the full bench is not built yet
    * - R7
      - ``fallback_used`` has no load in A, so synthesis removes its storage.
      - high
      - A counts fallback and flagged decodes at the output stage, and a CI
        check finds the hook nets in the netlist.
-     - Hook-net check in CI, seen to fail on a netlist without the nets (not
-       yet run)
+     - Hook-net check in CI passes, and its test sees it fail on a netlist
+       without ``unpivoted_syndrome_zero``
    * - R8
      - A core reset in the cycle after the core acknowledged a register access
        clears the read data, so the host sees a clean acknowledge with zero.
      - high
      - The core's acknowledge and read-data flops are cleared only while the
        synchronized request is low.
-     - Bench reset runs, core reset in each cycle of a transfer (not yet run)
+     - Bench runs ``reset_core`` and ``reset_both`` pass, with the core reset
+       in each cycle of a register transfer
    * - R9
      - Ports stay open for two or three edges after a reset input falls.
      - medium
      - ``rd_ready``, ``pf_valid`` and ``reg_ack`` are gated by the
        synchronized reset of their domain. The interface document states
        what happens to a beat in the synchronizer window.
-     - Bench reset runs, each reset alone and both, mid-traffic, with an
-       access in the first cycle after each (not yet run)
+     - Bench runs ``reset_core``, ``reset_reg`` and ``reset_both`` pass,
+       mid-traffic, at minimum length, with an access in the first cycle
+       after each
    * - R10
      - With spare clusters at the corners only, the middle of a 20 um channel
        between row-form macros is 23.4 um from every cluster.
      - high
      - A cluster at the midpoint of every macro edge over 40 um and a column
        down every channel under 28 um; a script measures the coverage.
-     - Spare coverage script on the placed design (not yet built)
+     - Spare coverage script passes on run sc6 (farthest point 19.6 um), and
+       its test sees it fail on a thinned placement
    * - R11
      - Hold into the fakeram inputs at FF needs thousands of hold buffers in
        the pin channels, and the outline came out at 47%.
@@ -105,15 +108,16 @@ Findings R1 to R12
      - Macro clock pins are placed about 50 ps ahead of their driving
        registers, and the outline is sized from the first synthesis with the
        hold buffers budgeted.
-     - Routed hold at FF with the hold-buffer count in runs/ (not yet run)
+     - Open: the stock clock tree needed 9,018 hold buffers (runs/, clock
+       tree trial); routed hold at FF not yet run
    * - R12
      - Sparse M5 straps cannot reach 8.36 um macros whose supply pins lie
        under an M1 to M4 obstruction, and three straps over a 64x256 macro
        drop about 32 mV.
      - medium
      - Each macro gets its own M5 and M6 grid, with M6 under the M8 lines.
-     - Static IR drop in sign-off at the stated macro powers, and its grid
-       check (not yet run)
+     - Open: static IR drop in sign-off needs a routed layout. The floorplan's
+       grid check (every M6 strap under an M8 line) passes on every run
 
 Second review
 -------------
@@ -138,7 +142,7 @@ as it then stood.
      - high
      - Peeling checks the parity of every check whose support is fully
        resolved, and a lit check outside the touched set flags the decode.
-     - Model tests and bench run ``array`` (not yet run)
+     - Model tests and bench run ``array`` pass
    * - S2
      - ``unpivoted_syndrome_zero`` keeps the previous pass's value in the first
        step, or is registered between a pivot's selection and its XOR, so
@@ -147,8 +151,9 @@ as it then stood.
      - The register is held at 0 through the load and updated at the end of
        each search cycle from the rows at the start of that step, so it can
        only lag, which is safe.
-     - Unit test of the array and bench run ``array``; the B term under
-       simulation with the B patch (B stepping, not built yet)
+     - Array unit test (the register is 0 when the steps begin and never
+       falls in a pass) and bench run ``array`` pass; the B term under
+       simulation with the B patch is not built yet
    * - S3
      - A single fault on a boundary qubit that touches one check lights that
        check alone. Growth that stops only on even clusters runs to its cap,
@@ -156,14 +161,14 @@ as it then stood.
      - high
      - A lit check takes every qubit it touches at once, and peeling resolves
        the boundary qubit.
-     - Model tests and bench run ``array`` (not yet run)
+     - Model tests and bench run ``array`` pass
    * - S4
      - A keeps no setup reserve on ``step_enable``, so the gates that B adds
        through spare cells up to 20 um away break 900 MHz at SS.
      - medium
      - The ``step_enable`` paths keep a 100 ps reserve at SS, reported by the
        project's timing script.
-     - Timing script on the placed and routed design (not yet built)
+     - Open: the timing script needs a routed design (signoff/pending)
 
 Changes after the first model runs
 ----------------------------------
@@ -188,8 +193,8 @@ Changes after the first model runs
        (182 at the chosen 32 rows). The pacing interval grows to
        ``224 - ceil(N/6)`` (109 cycles a basis at 32 rows,
        within the specification's 128).
-     - Model rate run before and after (runs/, model rates); bench runs
-       ``workload`` and ``burst`` for latency and throughput (not yet run)
+     - Model rate run before and after (runs/, model rates); bench run
+       ``workload`` gives 109 cycles a basis
 
 Review of the changed plan
 --------------------------
