@@ -463,6 +463,49 @@ the M7 tracks that the block may use. Static IR drop stays within 2% of the
 supply on each rail, with 3.0 mW on each 64x256 or 256x64 macro and 1.2 mW on
 each other macro.
 
+The drop budget is 2% of the 0.7 V typical supply, 14 mV on each rail, at the
+stated macro powers (10 x 3.0 mW plus 8 x 1.2 mW, 39.6 mW) and the workload's
+cell power. It is shared out as about 4 mV in the M8 and M9 mesh from the
+block's pins, 5 mV in the M5 and M6 straps and the macro grids, and 5 mV in the
+M1 and M2 rails. A first estimate of the floorplan's grid, at the typical
+corner with 10% input activity and 112 mW in all, fed along every M9 strap,
+gave 1.5% on VDD and 1.4% on VSS. That is the flow's estimate, not sign-off,
+which uses the workload's activity and the block's real pins.
+
+Clock tree
+----------
+
+``clk`` reaches about 11,900 sinks: the scan flops, the spare scan flops, the
+132 clock gates and the 18 macro clock pins. ``reg_clk`` reaches the 88 flops
+of the register-port front end. The tree is built for these targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Reason
+   * - Skew among flops on port paths
+     - 30 ps or 5% of the period
+     - sign-off's rule for ASAP7 port registers
+   * - Slew at every clock pin
+     - 60 ps at the typical corner
+     - sign-off's ASAP7 clock-pin limit
+   * - Macro clock pins
+     - about 50 ps ahead of the flops that drive the macro's inputs
+     - the fakeram hold time of 50 ps plus derate (review finding R11)
+   * - Clock wires
+     - M5, with the flow's clock wire RC set for that layer
+     - the platform's default clock RC is about 2.7 times M5's
+   * - Insertion delay
+     - under 300 ps
+     - the stock tree reached 305 to 414 ps with 109 ps of skew
+
+Clock gates are balanced with the free branches, and ``scan_en`` gets a buffer
+tree of its own. The stock tree, run once to see its result, needed 9,018 hold
+buffers, most of them on scan links between neighbouring flops (runs/, clock
+tree trial), so the designed tree must keep skew between chain neighbours low.
+
 Spare cells
 -----------
 
