@@ -43,5 +43,8 @@ check: synth
 	python3 tests/scripts/test_check_hook_nets.py
 	$(MAKE) flow-check
 
-signoff:
+# Whole sign-off of the A stepping from the RTL to GDS, both modes, every corner
+signoff: place
+	$(MAKE) flow-finish
+	$(MAKE) flow-gds
 	signoff run $(SIGNOFF_CONFIG)

@@ -66,5 +66,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export BODKIN_SDC = $(FLOW_SDC)
 
+# The fake register files have no layout of their own
+export GDS_ALLOW_EMPTY = fake.*
+
 # Final report needs resistance on M8 and M9
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

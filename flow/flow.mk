@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_NETLIST=$(FLOW_WORK)/netlist.v FLOW_SDC=$(FLOW_SDC) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-floorplan flow-place flow-placed-def flow-placed-image flow-placed-timing flow-check flow-early flow-placed
+.PHONY: flow-floorplan flow-place flow-placed-def flow-placed-image flow-placed-timing flow-check flow-early flow-placed flow-finish flow-gds
 
 flow-floorplan:
 	@test -f $(FLOW_NETLIST) || { echo "flow: no netlist at $(FLOW_NETLIST)"; exit 1; }
@@ -31,6 +31,13 @@ flow-floorplan:
 
 flow-place:
 	$(ORFS) do-place
+
+# Clock tree, routing and the final database, then the merged GDS
+flow-finish:
+	$(ORFS) do-cts do-grt do-route do-finish
+
+flow-gds:
+	$(ORFS) do-gds
 
 # Placed DEF, written by the router from its own database
 flow-placed-def:
