@@ -89,3 +89,8 @@ equiv-run:
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" > job.yaml && \
 	$(EQUIV_EXE) --config job.yaml
+
+# Testbench runs in the four-state simulator
+.PHONY: bench-sim
+bench-sim:
+	SIM_EXE=$(SIM_EXE) bash $(TOOLS_DIR)/bench_poppy.sh
