@@ -59,6 +59,16 @@ this table say what each run decided.
      - not run
      - 274.27 x 184.41 um, 45.97%
      - placement.rst
+   * - full1
+     - cebdb3e
+     - GDS, whole sign-off
+     - +120 (sign-off, SS)
+     - 0
+     - +11.2 ps at FF (sign-off)
+     - 213 tracks on 196 edges, none short
+     - 6 (one rule, sampled)
+     - 274.27 x 184.41 um, 49.5% routed
+     - first-signoff.rst
 
 The sign-off command's function checks are recorded in function-checks.rst,
 the choice of ``ELIM_ROWS`` in elim-rows.rst and the decoder's flag rates in
