@@ -246,7 +246,7 @@ held when worked through. These cases failed:
      - low
      - Grid points that fall on a macro move beside it, and the coverage
        script measures every core point.
-     - Spare coverage script on the placed design (see doc/floorplan.rst)
+     - Spare coverage script on the placed design (see the floorplan guide, Spare cells)
    * - E5
      - The column-form master is named without the 7 of the others.
      - none

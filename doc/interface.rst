@@ -3,7 +3,7 @@ BODKIN-DEC interface
 
 This document gives everything that you can see at the ports and registers of
 ``bodkin_dec``, with the outcome wherever two requests meet on one address or
-resource. The decode function itself is in the specification (doc/plan.rst).
+resource. The decode function itself is in the BODKIN-DEC specification.
 ``N`` stands for ``ELIM_ROWS``, and a cycle is a ``clk`` cycle unless stated.
 
 Ports

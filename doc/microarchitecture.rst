@@ -2,8 +2,8 @@ BODKIN-DEC microarchitecture
 ============================
 
 This document splits the block into modules and fixes the signals between
-them. The decode function is in the specification (doc/plan.rst) and the ports
-in the interface document (doc/interface.rst). ``N`` is ``ELIM_ROWS``.
+them. The decode function is in the BODKIN-DEC specification and the ports
+in the BODKIN-DEC interface document. ``N`` is ``ELIM_ROWS``.
 
 Modules
 -------

@@ -8,8 +8,8 @@ basis with an uncorrectable flag. The block is closed flat in ASAP7 at 900 MHz
 as the level ``bodkin_dec``. The A stepping carries spare cells. The B stepping
 is a metal-only respin of the A database (see `The B stepping`_).
 
-What you see at the ports and registers is specified in the interface
-document (doc/interface.rst). This document gives the decode function, its
+What you see at the ports and registers is specified in the BODKIN-DEC
+interface document. This document gives the decode function, its
 cycle budget, the memories, clocking, floorplan and power plan. The reference
 model in ``model/`` implements the decode function bit for bit.
 

@@ -71,7 +71,8 @@ placed the same 58,157 cells from the same 51,558-cell netlist.
 Not checked
 -----------
 
-Nothing after placement ran on these runs except r32cts (see cts-trial.rst).
+Nothing after placement ran on these runs except r32cts (see the record Clock tree trial) and full1 (First whole
+sign-off).
 Global routing was not run, so the channel fill of the new rows in the
 round-buffer channel (23.6% logic) is not known to route. The setup figures
 are the placement stage's estimates, not sign-off.

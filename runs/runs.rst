@@ -28,7 +28,7 @@ this table say what each run decided.
      - 0.0997 (placer)
      - not run
      - 282.96 x 190.08 um, 46.00%
-     - placement.rst
+     - Placement at 1.111 ns
    * - r32a
      - 8b7e203 (32 rows)
      - global placement
@@ -38,7 +38,7 @@ this table say what each run decided.
      - 0.0978
      - not run
      - 274.27 x 184.41 um, 45.97%
-     - placement.rst
+     - Placement at 1.111 ns
    * - r32cts
      - 8b7e203
      - clock tree
@@ -48,7 +48,7 @@ this table say what each run decided.
      - not run
      - not run
      - as r32a
-     - cts-trial.rst
+     - Clock tree trial
    * - sc6
      - cebdb3e
      - global placement
@@ -58,7 +58,7 @@ this table say what each run decided.
      - 0.0992
      - not run
      - 274.27 x 184.41 um, 45.97%
-     - placement.rst
+     - Placement at 1.111 ns
    * - full1
      - cebdb3e
      - GDS, whole sign-off
@@ -68,8 +68,8 @@ this table say what each run decided.
      - 213 tracks on 196 edges, none short
      - 6 (one rule, sampled)
      - 274.27 x 184.41 um, 49.5% routed
-     - first-signoff.rst
+     - First whole sign-off
 
-The sign-off command's function checks are recorded in function-checks.rst,
-the choice of ``ELIM_ROWS`` in elim-rows.rst and the decoder's flag rates in
-model-rates.rst.
+The sign-off command's function checks are recorded in Function checks, the
+choice of ``ELIM_ROWS`` in ELIM_ROWS choice and the decoder's flag rates in
+Model flag and overflow rates.
