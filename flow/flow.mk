@@ -70,3 +70,13 @@ flow-placed:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-placed-timing
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-placed-image
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-check
+
+# Scan chains traced and shifted in simulation, on the run's routed layout or else its placed one
+SCAN_DEF ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.def) $(FLOW_WORK)/placed.def)
+SCAN_THREADS ?= 4
+
+.PHONY: scan-check
+scan-check:
+	@test -f $(SCAN_DEF) || { echo "scan check: no layout at $(SCAN_DEF)"; exit 1; }
+	python3 $(FLOW_MK_ROOT)/scripts/scan_shift_sim.py --def $(SCAN_DEF) \
+	  --work $(FLOW_MK_ROOT)/build/scan/$(FLOW_RUN) --threads $(SCAN_THREADS)
