@@ -70,11 +70,27 @@ from M6 to M8 stand just west of the south-east correction macro, at 3 to
 6 um above the core's lower edge; the cause is not yet traced. The deck ran on
 a fifth of the windows, so more markers of the same rule may stand elsewhere.
 
+Record run
+----------
+
+Run full2 repeated the whole sign-off on the same layout with ``--record``,
+which wrote runs/signoff.csv. It gave the same verdicts (27 passed, DRC failed
+on the same 6 markers), so the record check now has its reference::
+
+    SIGNOFF FAIL bodkin_dec (not signed off): 27 passed; failed: drc;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's scan-shift simulation (``make scan-check``) traced all 16
+chains on the routed netlist (15 of 789 to 790 flops on ``clk``, one of 88 on
+``reg_clk``, 11,936 scan flops including the spares) and shifted a random
+pattern through them: 33 passed, 0 failed. Its test sees it fail on a cut
+chain, a misordered chain, a loop and a tied scan enable.
+
 Not checked
--------------
+-----------
 
 The clock tree is the flow's stock tree, not the designed tree that the
 specification asks for. The project's own scripts for the ``step_enable``
-reserve, the SLVT share, the scan-shift simulation and the four-state reset
-simulation do not exist yet, and the B stepping is not built. The figures of
+reserve, the SLVT share and the four-state reset simulation do not exist
+yet, and the B stepping is not built. The figures of
 the typical-only macros are estimates.

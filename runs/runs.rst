@@ -69,6 +69,16 @@ this table say what each run decided.
      - 6 (one rule, sampled)
      - 274.27 x 184.41 um, 49.5% routed
      - First whole sign-off
+   * - full2
+     - cebdb3e
+     - whole sign-off again, with the record
+     - +120 (sign-off, SS)
+     - 0
+     - +11.2 ps at FF (sign-off)
+     - as full1
+     - 6 (one rule, sampled)
+     - as full1
+     - First whole sign-off
 
 The sign-off command's function checks are recorded in Function checks, the
 choice of ``ELIM_ROWS`` in ELIM_ROWS choice and the decoder's flag rates in
