@@ -94,3 +94,11 @@ equiv-run:
 .PHONY: bench-sim
 bench-sim:
 	SIM_EXE=$(SIM_EXE) bash $(TOOLS_DIR)/bench_poppy.sh
+
+# Control outputs after reset, in the four-state simulator, on the RTL and the netlist
+.PHONY: reset-sim reset-sim-netlist
+reset-sim:
+	SIM_EXE=$(SIM_EXE) bash $(TOOLS_DIR)/reset_sim.sh --out $(TOOLS_ROOT)/build/reset_sim
+
+reset-sim-netlist: $(SYNTH_NETLIST)
+	SIM_EXE=$(SIM_EXE) bash $(TOOLS_DIR)/reset_sim.sh --netlist $(SYNTH_NETLIST) --out $(TOOLS_ROOT)/build/reset_sim_netlist
