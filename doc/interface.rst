@@ -465,6 +465,13 @@ A register-port reset (``reg_rst_n`` alone):
 
 Both resets together do both of the above.
 
+At power-up, keep ``rst_n`` low until ``reg_rst_n`` has been low for its 4
+``reg_clk`` cycles. Until its own reset has acted, the front end's request
+flop holds an arbitrary value, and a core already out of reset takes a high
+value as a register access, which can write ``CTRL``. The gate-level reset
+simulation shows the unknown request reaching ``rd_ready`` when the core
+leaves reset first.
+
 Integration notes
 -----------------
 
