@@ -26,6 +26,8 @@ set m6_offset $mesh_offset
 set m6_spacing [expr {$mesh_spacing + $mesh_width - $m6_width}]
 
 # Put the M7 straps on the two free tracks after a reserved one, VSS on the first and VDD on the second
+# Run them to the die edge. Trimmed to the outer M8 lines, their end vias lacked the M7
+# enclosure on two opposite sides (V7.M7.EN.1), since a strap is one wire wide.
 set m7 [[$block getTech] findLayer M7]
 set tracks [[$block findTrackGrid $m7] getGridX]
 set m7_width [expr {[$m7 getWidth] / double($dbu)}]
@@ -41,7 +43,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $mesh_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
+  -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
