@@ -62,6 +62,11 @@ export PLACE_DENSITY = 0.55
 
 # Clock tree and timing repair
 export HOLD_SLACK_MARGIN = 15
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+CTS_MAX_SKEW ?= 30
+CTS_EXTRA ?=
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -useful_skew 0 -buf_list {$(CTS_BUFFERS)} $(CTS_EXTRA)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export BODKIN_SDC = $(FLOW_SDC)

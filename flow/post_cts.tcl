@@ -1,4 +1,14 @@
-# Timing repair once the clock tree is built
+# Clock tree finishing and timing repair
+
+# Hang the macros on the tree and regroup the scan chains by clock leaf
+set flow_dir [file dirname [info script]]
+source $flow_dir/hang_macro_clocks.tcl
+if {[[ord::get_db_block] findInst scan_out_buffer_0] ne "NULL"} {
+  source $flow_dir/dft/scan_restitch.tcl
+}
+estimate_parasitics -placement
+source $flow_dir/report_clock_tree.tcl
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # Read the SDC again, so that the port budgets count from the built tree
 set ::clock_tree_built 1
@@ -6,6 +16,8 @@ read_sdc $::env(BODKIN_SDC)
 estimate_parasitics -placement
 
 # Repair setup and hold, then legalize the new cells
+set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing_helper
+puts "Clock tree: repair added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells"
 detailed_placement
 check_placement -verbose

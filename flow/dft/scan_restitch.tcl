@@ -1,0 +1,120 @@
+# Scan chains regrouped by clock leaf
+
+set block [ord::get_db_block]
+set chain_count [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : 16}]
+
+# Find the scan input that a net drives, directly or through buffers
+proc next_scan_input {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [regexp {^SDFH} [[[$iterm getInst] getMaster] getName]]} {
+      return $iterm
+    }
+  }
+  if {$depth == 0} {
+    return "NULL"
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      set output_net [[$inst getFirstOutput] getNet]
+      if {$output_net ne "NULL"} {
+        set found [next_scan_input $output_net [expr {$depth - 1}]]
+        if {$found ne "NULL"} {
+          lappend ::scan_path_buffers $inst
+          return $found
+        }
+      }
+    }
+  }
+  return "NULL"
+}
+
+set links 0
+set ::scan_path_buffers {}
+set leaf_changes_before 0
+set leaf_changes_after 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set out_buffer [$block findInst "scan_out_buffer_$chain"]
+  if {$out_buffer eq "NULL"} {
+    error "scan restitch: no output buffer on chain $chain"
+  }
+
+  # Trace the chain as stitched
+  set members {}
+  set net $in_net
+  while {1} {
+    set si [next_scan_input $net 4]
+    if {$si eq "NULL"} {
+      break
+    }
+    set inst [$si getInst]
+    lappend members $inst
+    set net [[$inst findITerm QN] getNet]
+    if {[llength $members] > 20000} {
+      error "scan restitch: chain $chain does not end"
+    }
+  }
+  set tail_net [[$out_buffer findITerm A] getNet]
+  if {[llength $members] == 0 || $tail_net ne [[[lindex $members end] findITerm QN] getNet]} {
+    error "scan restitch: chain $chain traced to [llength $members] flops and does not reach its output"
+  }
+
+  # Keep the chain's order, but take each clock leaf's flops together where the leaf first appears
+  array unset leaf_members
+  set leaves {}
+  foreach inst $members {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {![info exists leaf_members($leaf)]} {
+      lappend leaves $leaf
+    }
+    lappend leaf_members($leaf) $inst
+  }
+  set ordered {}
+  foreach leaf $leaves {
+    lappend ordered {*}$leaf_members($leaf)
+  }
+
+  # Keep a synchronizer's first stage off the end of the chain
+  if {[llength $ordered] > 1 && [regexp {stage1} [[lindex $ordered end] getName]]} {
+    set ordered [linsert [lrange $ordered 0 end-2] end [lindex $ordered end] [lindex $ordered end-1]]
+  }
+
+  # Count the links that change leaf, before and after
+  for {set index 1} {$index < [llength $members]} {incr index} {
+    set before [[[lindex $members [expr {$index - 1}]] findITerm CLK] getNet]
+    if {$before ne [[[lindex $members $index] findITerm CLK] getNet]} {
+      incr leaf_changes_before
+    }
+    set after [[[lindex $ordered [expr {$index - 1}]] findITerm CLK] getNet]
+    if {$after ne [[[lindex $ordered $index] findITerm CLK] getNet]} {
+      incr leaf_changes_after
+    }
+  }
+
+  # Stitch again from the scan input to the output buffer
+  set previous_net $in_net
+  foreach inst $ordered {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+    incr links
+  }
+  set buffer_input [$out_buffer findITerm A]
+  $buffer_input disconnect
+  $buffer_input connect $previous_net
+  puts "scan restitch: chain $chain, [llength $ordered] flops on [llength $leaves] clock leaves"
+}
+
+# Remove the buffers of the old links that are left without a load
+set removed 0
+foreach inst $::scan_path_buffers {
+  set net [[$inst getFirstOutput] getNet]
+  if {[$net getITermCount] == 1 && [$net getBTermCount] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "scan restitch: $links links, leaf changes $leaf_changes_before before and $leaf_changes_after after, [llength $::scan_path_buffers] buffers on old links, $removed left idle and removed"
