@@ -8,7 +8,7 @@ include $(PROJECT_ROOT)/flow/flow.mk
 SIGNOFF_CONFIG = signoff/bodkin_dec.toml
 PLACED_DEF = $(FLOW_WORK)/placed.def
 
-.PHONY: lint bench synth place equiv early check signoff
+.PHONY: lint bench synth place route routed-checks equiv early check signoff
 
 # RTL lint, with the macro models and kit cell models as libraries
 lint:
@@ -43,8 +43,20 @@ check: synth
 	python3 tests/scripts/test_check_hook_nets.py
 	$(MAKE) flow-check
 
-# Whole sign-off of the A stepping from the RTL to GDS, both modes, every corner
-signoff: place
+# Clock tree, routing and the merged GDS of the placed design
+route: place
 	$(MAKE) flow-finish
 	$(MAKE) flow-gds
+
+# Checks of the routed layout that sign-off does not make
+ROUTED_DEF = $(FLOW_RESULTS)/6_final.def
+routed-checks:
+	python3 scripts/check_slvt_share.py --def $(ROUTED_DEF)
+	python3 scripts/check_m7_reserve.py --def $(ROUTED_DEF)
+	$(MAKE) flow-step-enable
+	$(MAKE) flow-clock-report
+	$(MAKE) scan-check
+
+# Whole sign-off of the A stepping from the RTL to GDS, both modes, every corner
+signoff: route
 	signoff run $(SIGNOFF_CONFIG)

@@ -80,3 +80,30 @@ scan-check:
 	@test -f $(SCAN_DEF) || { echo "scan check: no layout at $(SCAN_DEF)"; exit 1; }
 	python3 $(FLOW_MK_ROOT)/scripts/scan_shift_sim.py --def $(SCAN_DEF) \
 	  --work $(FLOW_MK_ROOT)/build/scan/$(FLOW_RUN) --threads $(SCAN_THREADS)
+
+# Setup slack through step_enable on the routed design at the slow corner, then its reserve
+.PHONY: flow-step-enable
+flow-step-enable: FLOW_DB ?= $(FLOW_RESULTS)/6_final.odb
+flow-step-enable: FLOW_DB_SDC ?= $(FLOW_RESULTS)/6_final.sdc
+flow-step-enable: FLOW_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+flow-step-enable: FLOW_REPORT ?= $(FLOW_WORK)/step_enable.rpt
+flow-step-enable:
+	@for input in $(FLOW_DB) $(FLOW_DB_SDC) $(FLOW_SPEF); do \
+	  test -f $$input || { echo "flow: no routed input at $$input"; exit 1; }; done
+	mkdir -p $(dir $(FLOW_REPORT))
+	rm -f $(FLOW_REPORT)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/report_step_enable.tcl RUN_LOG_NAME_STEM=6_step_enable \
+	  FLOW_DB=$(FLOW_DB) FLOW_DB_SDC=$(FLOW_DB_SDC) FLOW_SPEF=$(FLOW_SPEF) FLOW_REPORT=$(FLOW_REPORT)
+	python3 $(FLOW_MK_ROOT)/scripts/check_step_enable.py --report $(FLOW_REPORT)
+
+# Clock tree of the routed design, one corner at a time
+.PHONY: flow-clock-report
+flow-clock-report:
+	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "flow: no routed database in $(FLOW_RESULTS)"; exit 1; }
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/report_routed_clocks.tcl RUN_LOG_NAME_STEM=6_clocks_$$corner \
+	    FLOW_CORNER=$$corner FLOW_DB=$(FLOW_RESULTS)/6_final.odb FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    > $(FLOW_WORK)/clock_tree_$$corner.log 2>&1 || exit 1; \
+	  grep -A1000 '^Clock tree report' $(FLOW_WORK)/clock_tree_$$corner.log > $(FLOW_WORK)/clock_tree_$$corner.rpt; \
+	  test -s $(FLOW_WORK)/clock_tree_$$corner.rpt || exit 1; \
+	done
