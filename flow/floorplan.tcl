@@ -123,7 +123,9 @@ foreach lane {x z} {
 set ingest_width [expr {14.0 + $halo}]
 set round_x0 [expr {$core_x0 + $ingest_width}]
 set round_x1 [expr {$round_x0 + 2 * $round_width + $round_channel}]
-set round_step [expr {ceil($round_height / $m4_pitch) * $m4_pitch}]
+# Leave at least one M4 track between stacked macros. At 0.032 um apart, the M4 shapes at
+# their facing edges broke the end-to-end spacing of 0.04 um.
+set round_step [expr {ceil($round_height / $m4_pitch) * $m4_pitch + $m4_pitch}]
 set round_y0 [expr {$mid_y - 1.5 * $round_step}]
 foreach name $round_buffer index {0 1 2 3 4 5} {
   set y [expr {$round_y0 + ($index % 3) * $round_step}]
@@ -185,11 +187,14 @@ lassign $corrections north south
 place_inside $north $corner_x [expr {$core_y1 - $row_height}] R0
 place_inside $south $corner_x $core_y0 R0
 
-# Place the readout pins west and the frame-tracker pins east, centred at mid-height
+# Place the readout pins west and the frame-tracker pins east, centred at mid-height on the
+# M4 tracks, since a pin off its track leaves the router only wrong-way or off-grid access
 set pin_length 0.24
+set m4_origin [expr {[lindex $m4_tracks 0] / double($dbu)}]
 foreach side {west east} {
   set names [set ${side}_pins]
   set y [expr {$mid_y - ([llength $names] - 1) * $side_pitch / 2}]
+  set y [expr {$m4_origin + round(($y - $m4_origin) / $m4_pitch) * $m4_pitch}]
   set x [expr {$side eq "west" ? $pin_length / 2 : $die_x1 - $pin_length / 2}]
   foreach name $names {
     place_pin -pin_name $name -layer M4 -location [list $x $y] -pin_size [list $pin_length 0.024]
@@ -197,8 +202,12 @@ foreach side {west east} {
   }
 }
 
-# Place the register port, clocks, resets and scan in the south window
+# Place the register port, clocks, resets and scan in the south window, on the M5 tracks
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set m5_origin [expr {[lindex $m5_tracks 0] / double($dbu)}]
+set m5_pitch [expr {([lindex $m5_tracks 1] - [lindex $m5_tracks 0]) / double($dbu)}]
 set x [expr {($window_x0 + $window_x1) / 2 - ([llength $south_pins] - 1) * $south_pitch / 2}]
+set x [expr {$m5_origin + round(($x - $m5_origin) / $m5_pitch) * $m5_pitch}]
 foreach name $south_pins {
   place_pin -pin_name $name -layer M5 -location [list $x [expr {$pin_length / 2}]] -pin_size [list 0.024 $pin_length]
   set x [expr {$x + $south_pitch}]
