@@ -30,6 +30,7 @@ export ADDITIONAL_LIBS = $(foreach master,$(MACRO_MASTERS),$(FLOW_HOME)/platform
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Outline from the netlist's cell area, remade whenever the netlist changes
 export FLOOR_UTILIZATION = 46
@@ -66,10 +67,15 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 CTS_MAX_SKEW ?= 30
 CTS_EXTRA ?=
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -useful_skew 0 -buf_list {$(CTS_BUFFERS)} $(CTS_EXTRA)
+# Bound the slew at the flops below sign-off's 60 ps at TT. Aimed at the libraries' pace
+# alone, a leaf in the crowded array drove 43 flops over 124 um and reached 64 ps at TT.
+CTS_MAX_SINK_SLEW ?= 50
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_sink_slew $(CTS_MAX_SINK_SLEW) -useful_skew 0 \
+  -buf_list {$(CTS_BUFFERS)} $(CTS_EXTRA)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export BODKIN_SDC = $(FLOW_SDC)
+export BODKIN_SCAN_EN_FREE = 1
 
 # The fake register files have no layout of their own
 export GDS_ALLOW_EMPTY = fake.*

@@ -50,6 +50,13 @@ flow-placed-image:
 	  RUN_SCRIPT=$(FLOW_MK_DIR)/save_image.tcl RUN_LOG_NAME_STEM=3_image \
 	  FLOW_DEF=$(FLOW_WORK)/placed.def FLOW_IMAGE=$(FLOW_WORK)/placed.png
 
+# Picture of the routed layout, drawn the same way
+.PHONY: flow-routed-image
+flow-routed-image:
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$$(command -v openroad) \
+	  RUN_SCRIPT=$(FLOW_MK_DIR)/save_image.tcl RUN_LOG_NAME_STEM=6_image \
+	  FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_IMAGE=$(FLOW_WORK)/routed.png
+
 # Setup timing of the placed design at the slow corner
 flow-placed-timing:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/report_placed.tcl RUN_LOG_NAME_STEM=3_timing \
@@ -96,11 +103,11 @@ flow-step-enable:
 	  FLOW_DB=$(FLOW_DB) FLOW_DB_SDC=$(FLOW_DB_SDC) FLOW_SPEF=$(FLOW_SPEF) FLOW_REPORT=$(FLOW_REPORT)
 	python3 $(FLOW_MK_ROOT)/scripts/check_step_enable.py --report $(FLOW_REPORT)
 
-# Clock tree of the routed design, one corner at a time
+# Clock tree of the routed design, one corner at a time, typical for the clock slew limit
 .PHONY: flow-clock-report
 flow-clock-report:
 	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "flow: no routed database in $(FLOW_RESULTS)"; exit 1; }
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/report_routed_clocks.tcl RUN_LOG_NAME_STEM=6_clocks_$$corner \
 	    FLOW_CORNER=$$corner FLOW_DB=$(FLOW_RESULTS)/6_final.odb FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	    > $(FLOW_WORK)/clock_tree_$$corner.log 2>&1 || exit 1; \

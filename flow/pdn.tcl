@@ -57,7 +57,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Give each macro its own grid, with wide M5 straps 2.16 um apart over its M4 supply pins, so
 # that even an 8.36 um macro has four pairs, and M6 straps under the M8 lines. Offsets count
 # from the macro's lower left corner, and only pairs that end over the pins are drawn. The
-# grid has no halo, so that register files stacked 0.032 um apart keep straps over all pins.
+# grid has no halo, so that register files stacked 0.08 um apart keep straps over all pins.
 set macro_width 0.408
 set macro_pitch 2.16
 set macro_offset 0.6

@@ -25,11 +25,14 @@ proc register_clock_pin {pin} {
 puts "Clock tree report"
 report_clock_latency -digits 1
 
-# Arrivals at flops, clock gates and macros, late and early
+# Arrivals at flops, clock gates and macros, late and early, and the slew at the flops
 foreach clock_name {clk reg_clk} {
   set flops_late {}
   set flops_early {}
   set gates_late {}
+  set worst_slew 0.0
+  set worst_slew_pin ""
+  set slow_edges 0
   foreach pin [get_pins -hierarchical */CLK] {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne $clock_name} {
@@ -41,16 +44,31 @@ foreach clock_name {clk reg_clk} {
     } elseif {[regexp {^(SDF|DFF|DHL|DLL)} $master]} {
       lappend flops_late [get_property $pin arrival_max_rise]
       lappend flops_early [get_property $pin arrival_min_rise]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_slew_pin [get_full_name $pin]
+      }
+      if {$slew > 60.0} {
+        incr slow_edges
+      }
     }
   }
   puts "$clock_name flops, late: [spread $flops_late]"
+  puts [format "%s flops, slew: largest %.1f ps at %s, %d pins over 60 ps" $clock_name $worst_slew $worst_slew_pin $slow_edges]
   puts "$clock_name flops, early: [spread $flops_early]"
   puts "$clock_name clock gates, late: [spread $gates_late]"
 }
 
-# Skew among the registers on port paths
+# Skew among the registers on port paths, scan_en aside, which is constant in every mode
 set port_registers {}
-foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ne "scan_en"} {
+    lappend data_inputs $port
+  }
+}
+foreach pin [get_fanout -from $data_inputs -endpoints_only] {
   set clock_pin [register_clock_pin $pin]
   if {[llength $clock_pin] == 1} {
     lappend port_registers [get_full_name $clock_pin]

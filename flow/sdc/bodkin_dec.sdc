@@ -15,8 +15,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Hold scan_en low, since this mode captures through the functional data pins
-set_case_analysis 0 [get_ports scan_en]
+# Hold scan_en low, since this mode captures through the functional data pins. The layout
+# flow sets BODKIN_SCAN_EN_FREE and leaves it free, because its timer takes a constant net's
+# slew as met and never repaired the scan_en buffer tree (sign-off found 20 pins over 320 ps).
+if {![info exists ::env(BODKIN_SCAN_EN_FREE)]} {
+  # Functional capture, scan_en low
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Time scan_en at clk alone in the flow. Its input delay counts from clk, so its paths to the
+  # reg_clk flops would be timed across the two clocks, which every mode of sign-off holds off
+  # by case analysis.
+  set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95
