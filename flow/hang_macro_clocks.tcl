@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_lead 50.0
-set search_radius 80.0
+set search_radius 120.0
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set buffer_delay 30.0
 

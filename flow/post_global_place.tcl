@@ -5,4 +5,5 @@
 set dft [file join [file dirname [info script]] dft]
 source $dft/spare_cells.tcl
 source $dft/scan_stitch.tcl
+source [file join [file dirname [info script]] port_buffers.tcl]
 global_connect

@@ -92,8 +92,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # Stitch again from the scan input to the output buffer
-  set previous_net $in_net
+  # Stitch again from the net that fed the chain's head, behind the port buffer, to the output
+  # buffer
+  set previous_net [[[lindex $members 0] findITerm SI] getNet]
   foreach inst $ordered {
     set si [$inst findITerm SI]
     $si disconnect
@@ -101,9 +102,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_net [[$inst findITerm QN] getNet]
     incr links
   }
+  # Free the output buffer from its keep mark for the move, and keep it again
   set buffer_input [$out_buffer findITerm A]
+  set kept [$out_buffer isDoNotTouch]
+  $out_buffer setDoNotTouch 0
   $buffer_input disconnect
   $buffer_input connect $previous_net
+  $out_buffer setDoNotTouch $kept
   puts "scan restitch: chain $chain, [llength $ordered] flops on [llength $leaves] clock leaves"
 }
 
