@@ -527,6 +527,7 @@ def write_table(path, chains, source):
         "     - First flop (after scan_in)",
         "     - Last flop (before scan_out)",
         "     - Link cells",
+        "     - Inversions besides the flops' own",
     ]
     for chain in chains:
         lines += [
@@ -536,6 +537,7 @@ def write_table(path, chains, source):
             f"     - ``{chain['flops'][0]}``",
             f"     - ``{chain['flops'][-1]}``",
             f"     - {len(chain['links'])}",
+            f"     - {chain['inversions']}",
         ]
     with open(path, "w", encoding="utf-8") as handle:
         handle.write("\n".join(lines) + "\n")
