@@ -108,16 +108,21 @@ Findings R1 to R12
      - Macro clock pins are placed about 50 ps ahead of their driving
        registers, and the outline is sized from the first synthesis with the
        hold buffers budgeted.
-     - Open: the stock clock tree needed 9,018 hold buffers (runs/, clock
-       tree trial); routed hold at FF not yet run
+     - Each macro is clocked through a buffer of its own, 24 to 82 ps ahead
+       of its registers at SS in run a7 (Clock tree and scan). Repair added
+       4,053 hold buffers against 10,216 with the stock tree, and sign-off
+       of run a7 passes hold at every corner (+9.1 ps at FF, runs/, A-stepping
+       sign-off)
    * - R12
      - Sparse M5 straps cannot reach 8.36 um macros whose supply pins lie
        under an M1 to M4 obstruction, and three straps over a 64x256 macro
        drop about 32 mV.
      - medium
      - Each macro gets its own M5 and M6 grid, with M6 under the M8 lines.
-     - Open: static IR drop in sign-off needs a routed layout. The floorplan's
-       grid check (every M6 strap under an M8 line) passes on every run
+     - Sign-off's static IR drop is 0.70% (4.9 mV) at the stated macro
+       powers on run a7, within 2%, and its grid check passes. The
+       floorplan's grid check (every M6 strap under an M8 line) passes on
+       every run
 
 Second review
 -------------
@@ -168,7 +173,10 @@ as it then stood.
      - medium
      - The ``step_enable`` paths keep a 100 ps reserve at SS, reported by the
        project's timing script.
-     - Open: the timing script needs a routed design (signoff/pending)
+     - The project's ``step_enable`` check passes on run a6: 45 endpoints,
+       worst +416 ps at SS (Clock tree and scan, Checks after routing). Its
+       tests see it fail on an endpoint at 80 ps, and the layout of run full1
+       timed at a 711 ps period fails it at 19 endpoints.
 
 Changes after the first model runs
 ----------------------------------

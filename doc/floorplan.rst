@@ -43,6 +43,12 @@ reports:
    * - Utilization at the start
      - 45.97%
 
+These are the outline figures at RTL freeze. The RTL is frozen at commit
+3122735, the RTL of every layout since run full1: the core is 269.946 x
+180.090 um (48,614.6 um2) and the die 274.266 x 184.410 um (50,577.4 um2).
+After the freeze, an RTL change needs a reason from a report, a review or a
+failing test, given in its commit.
+
 Each floorplan run copies the netlist into its folder (``netlist.v``) and
 remakes the outline when that copy is newer, so a synthesis that lands during
 a run does not change it. ``outline.log`` in the run folder holds the figures.
@@ -119,7 +125,8 @@ may change without any edit. Within a role, macros are taken in name order.
      - 6 x ``fakeregfile_64x64``
      - MY (west stack), R0 (east stack)
      - two stacks of three, centred on the mid-line, 16 um from the west
-       core edge, pins facing the shared channel
+       core edge, pins facing the shared channel, the macros of a stack
+       0.08 um apart
    * - X lane, row form
      - 2 x ``fakeram7_64x256``
      - MY, R0
@@ -356,7 +363,10 @@ Pins
      - 0.144 um
 
 Pins are placed in the order listed, with bus bits ascending northwards on the
-side edges and eastwards on the south edge. Every pin is fixed in the
+side edges and eastwards on the south edge. Each group starts on a track of
+its layer (M4 on the sides, M5 on the south edge), since a pin off its track
+leaves the router only wrong-way access, which it reported as 208
+violations before the pins were snapped. Every pin is fixed in the
 floorplan, so placement does not move them.
 
 Power grid
@@ -405,7 +415,11 @@ lines. Every M6 strap lies under an M8 line of its net, so each stack from M6
 through M7 to M8 lands. Vias from M6 to M7 use a cut pitch of 0.34 x 0.08 um,
 because the generator's default spacing breaks the V6 rule, and vias from M8
 to M9 use 0.114 um. M7 carries supply only in its straps, so the stacks land on
-free tracks alone.
+free tracks alone. The M7 straps run to the die edge. Trimmed to the outer M8
+lines, as the generator leaves them, their end vias lacked M7 enclosure on
+two opposite sides (deck rule V7.M7.EN.1). The generator then adds M7 shapes
+to the supply pins at the die edge, which the step after the grid removes, so
+the block's supply pins stay on M8 and M9.
 
 The pitches come from the drop. With the stock 5.4 um core straps and a mesh
 every 10.8 um, a static analysis of the placed block (typical corner, 10%
@@ -475,6 +489,20 @@ run's ``results`` folder.
      - the early sign-off run on ``placed.def``, with its logs in ``early/``
    * - ``flow-placed``
      - all of the above but the early run, in order
+   * - ``flow-finish``
+     - clock tree with timing repair, global and detailed routing, fill and
+       the final database (``6_final.odb``, ``.def``, ``.spef``)
+   * - ``flow-gds``
+     - the merged GDS (``6_final.gds``)
+   * - ``flow-routed-image``
+     - ``routed.png``, drawn like the placed picture
+   * - ``flow-clock-report``
+     - ``clock_tree_slow.rpt`` and ``clock_tree_fast.rpt`` (see Clock tree
+       and scan)
+   * - ``flow-step-enable``
+     - ``step_enable.rpt`` and its check against the 100 ps reserve
+   * - ``scan-check``
+     - the scan chains traced and shifted in simulation
 
 The flow is set up in ``flow/config.mk``. Its corners are slow and fast, with
 the macros' typical views in both. Scan flops replace plain flops after the

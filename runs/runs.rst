@@ -79,6 +79,70 @@ this table say what each run decided.
      - 6 (one rule, sampled)
      - as full1
      - First whole sign-off
+   * - cxA to cxD
+     - 20f2a7e to b2da371
+     - clock tree stage alone
+     - not run
+     - not run
+     - 1,887 to 8,337 buffers in the tree stage
+     - not run
+     - not run
+     - as full1
+     - Clock tree design
+   * - a3
+     - 871b6e1
+     - GDS; sign-off stopped for a3's successor
+     - +78.8 (flow, SS)
+     - 0
+     - 3,825 buffers
+     - 162 tracks on 155 edges, none short
+     - 212 router violations (pins off track, macro spacing)
+     - 274.27 x 184.41 um
+     - Clock tree design
+   * - a5
+     - 81330f0
+     - GDS, whole sign-off
+     - +55.9 (sign-off, SS)
+     - 0
+     - +11.3 ps at FF (sign-off), 3,483 buffers
+     - 130 tracks on 127 edges, none short
+     - 0
+     - as a3, 48.4% routed
+     - A-stepping sign-off
+   * - a6
+     - 2632a41
+     - GDS, whole sign-off
+     - +130.7 (sign-off, SS)
+     - 0
+     - +10.3 ps at FF (sign-off), 3,287 buffers
+     - 91 tracks on 86 edges, none short
+     - 0
+     - as a3, 48.5% routed
+     - A-stepping sign-off
+   * - cxE, cxF
+     - 2632a41 (trial settings)
+     - GDS
+     - +95.7, +196.2 (flow, SS)
+     - 0
+     - 3,858 and 3,545 buffers
+     - not recorded
+     - not run
+     - as a3
+     - Clock tree design
+   * - a7
+     - 6511798
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +60.3 (sign-off, SS)
+     - 0
+     - +9.1 ps at FF (sign-off), 4,053 buffers
+     - 107 tracks on 103 edges, none short
+     - 0 (sampled windows), 0 router violations
+     - as a3, 48.7% routed
+     - A-stepping sign-off
+
+In the overflow column, "none short" means that every grid edge over the
+router's derated capacity still had free tracks. The clock tree trials are in
+Clock tree design, and runs a5 to a7 in A-stepping sign-off.
 
 The sign-off command's function checks are recorded in Function checks, the
 choice of ``ELIM_ROWS`` in ELIM_ROWS choice and the decoder's flag rates in

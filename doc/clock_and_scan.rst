@@ -1,0 +1,165 @@
+Clock tree and scan
+===================
+
+The block has two clock trees. ``clk`` reaches 11,848 flops, 132 clock gates
+and, through 18 buffers of their own, the 24 clock pins of the 18 macros.
+``reg_clk`` reaches the 88 flops of the register-port front end. Both trees
+are built in the flow's clock tree stage by ``flow/pre_cts.tcl`` and
+``flow/post_cts.tcl``, and timing is repaired in the same stage once the tree
+stands.
+
+Building the trees
+------------------
+
+The tree builder takes LVT buffers only (``CTS_BUFFERS`` in
+``flow/config.mk``), a skew bound of 30 ps, a slew bound of 50 ps at the
+flops and no skew spent on data paths (``-useful_skew 0``). Without the slew
+bound, a leaf behind an elimination row's clock gate drove 43 flops over
+124 um and reached 64 ps at TT, over sign-off's 60 ps. With RVT buffers the same tree came out over 100 ps later. Clock
+wires are priced as M5, the layer that carries the tree, since the
+platform's clock wire values are about 2.7 times M5's.
+
+The macros' clock pins are taken off the clock nets before the tree is built.
+Left on, they get a tree of their own that the builder balances coarsely
+against the registers. After the tree, ``flow/hang_macro_clocks.tcl`` gives
+each macro a BUFx8 buffer beside its clock pins, and taps the tree at the
+point whose arrival puts the macro's clock about 50 ps ahead of the mean
+arrival at the registers that drive the macro's inputs. This is the fakeram
+hold time, and the lead spares the hold buffers that the macro inputs would
+otherwise need (review finding R11). The tap is corrected over up to three
+rounds by the measured arrival at the pin, and the buffers are then marked
+so that repair leaves them. Note that hanging macro pins directly on the
+tree slowed a whole branch by 300 ps, which is why each macro has its own
+buffer.
+
+``scan_en`` gets a buffer tree from the flow's design repair (522 buffers,
+largest fanout 64, run a7). The functional constraints hold ``scan_en`` low,
+and the flow's timer then takes the net as constant and leaves its slew
+unrepaired: sign-off of run a5 found 20 scan enable pins over the 320 ps
+limit. The flow therefore sets ``BODKIN_SCAN_EN_FREE``, which leaves
+``scan_en`` free and times it at ``clk`` alone. Sign-off and synthesis still
+hold it low.
+
+Scan chains
+-----------
+
+Every flop is a mux-scan flop (``SDFHx1``, whose only output is ``QN``, so
+each flop inverts the chain). The 11,936 scan flops, spare flops included,
+sit on 16 chains, one clock domain to a chain. Chains 0 to 14 hold the
+``clk`` flops, 789 or 790 each, and chain 15 holds the 88 ``reg_clk`` flops.
+Shift runs at 100 MHz in mode ``scan_shift``, with ``scan_en`` high.
+
+The chains are stitched twice:
+
+1. After the first global placement (``flow/dft/scan_stitch.tcl``), each
+   domain's flops are ordered in a serpentine of horizontal bands, one band
+   to a chain, so that each link is short.
+2. After the clock tree (``flow/dft/scan_restitch.tcl``), each chain keeps
+   its flops and their order, but takes all flops of one clock leaf together
+   where the leaf first appears. In run a7 this cut the links that cross
+   from one leaf to another from 6,769 to 1,010, so that most links see only
+   the skew within a leaf. The stock tree with the first order needed 8,337
+   hold buffers in the tree stage, mostly on scan links. This tree with the
+   second order needed 2,520.
+
+A synchronizer's first stage never ends a chain. The table below is
+generated from the routed layout of run a7 by
+``scripts/scan_shift_sim.py --table``. The link cells are the buffers and
+inverters that repair put on the scan links.
+
+.. include:: scan_chains.inc
+
+``make scan-check`` traces every chain in the routed layout and shifts a
+random pattern through all of them in simulation. It fails on a cut,
+misordered or merged chain, a chain that mixes clocks, or a flop on no chain.
+
+Results
+-------
+
+The figures are from ``make flow-clock-report`` on the routed database of
+run a7, one corner at a time with the flow's parasitics, and with the SDC's
+5% derates. Sign-off's own figures for the same layout are in the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - SS
+     - FF
+   * - ``clk`` latency at the flops
+     - under 300 ps
+     - 267 to 335 ps, mean 293
+     - 159 to 192 ps, mean 173
+   * - ``clk`` skew at the flops
+     - 
+     - 68 ps
+     - 34 ps
+   * - Skew among registers on port paths
+     - 30 ps, or 5% of the period
+     - 37 ps
+     - 21 ps
+   * - ``reg_clk`` latency and skew
+     - 
+     - 96 to 100 ps, 4 ps
+     - 56 to 58 ps, 3 ps
+   * - Macro clock lead over their registers
+     - about 50 ps
+     - 24 to 82 ps
+     - 
+   * - Latest capture after launch on a scan link
+     - 
+     - 21.4 ps
+     - 10.6 ps
+   * - Clock slew at the flops
+     - 60 ps at TT
+     - 44 ps (41 ps at TT)
+     - 40 ps
+
+The latency target is met by the mean and missed by the latest flops at SS,
+which sit behind the clock gates of the elimination rows: the tree is
+balanced to them. The port registers lie within 37 ps at SS, over the 30 ps
+but within the 5% of the period (56 ps) that the target also allows. The taps
+are chosen from the placement's estimates, and the last round left every
+macro within 16 ps of its aim, but after routing one macro leads by 24 ps
+only.
+Repair added 4,053 hold buffers in all (2,520 in the tree stage and 1,533
+after global routing, most of the latter to reach the 15 ps hold margin),
+against 10,216 with the stock tree in run full1.
+
+Checks after routing
+--------------------
+
+``make routed-checks`` runs the project's checks of the routed layout that
+sign-off does not make. Each fails with exit code 1 and says why, and each
+has pytest cases in ``tests/scripts`` that show it failing on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Script
+     - Passes when
+     - Run a7
+   * - SLVT share
+     - ``scripts/check_slvt_share.py``
+     - SLVT cells are at most 28% of the logic cells (taps, fill, decaps and
+       macros aside)
+     - 403 of 62,918, 0.64%
+   * - Reserved M7 tracks
+     - ``scripts/check_m7_reserve.py``
+     - no signal or supply shape on M7 reaches a reserved track
+     - 0 of 40,606 M7 shapes on the 1,429 reserved tracks
+   * - ``step_enable`` reserve
+     - ``flow/report_step_enable.tcl``, ``scripts/check_step_enable.py``
+     - every path through ``u_elim.step_enable`` keeps 100 ps of setup slack
+       at SS
+     - 45 endpoints, worst +450 ps
+   * - Scan shift
+     - ``scripts/scan_shift_sim.py``
+     - every chain shifts a random pattern intact
+     - 16 chains, 33 checks passed
+
+The ``step_enable`` report reads the flow's own parasitics and the stock
+libraries. On the earlier layout of run full1 its slacks were 6 to 19 ps below
+sign-off's at every endpoint.
