@@ -19,6 +19,11 @@ bound, a leaf behind an elimination row's clock gate drove 43 flops over
 wires are priced as M5, the layer that carries the tree, since the
 platform's clock wire values are about 2.7 times M5's.
 
+The builder balances the branches behind the 132 clock gates against the
+free branches, so each gate's clock pin sits ahead of the flops by the delay
+of the gate and its own branch (119 to 246 ps at SS in run a7, against 267 to
+335 ps at the flops).
+
 The macros' clock pins are taken off the clock nets before the tree is built.
 Left on, they get a tree of their own that the builder balances coarsely
 against the registers. After the tree, ``flow/hang_macro_clocks.tcl`` gives

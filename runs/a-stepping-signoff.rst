@@ -128,7 +128,13 @@ in Clock tree design.
 Not checked
 -----------
 
-The DRC deck ran on a fifth of the die's windows, drawn by the command. The
+The DRC deck runs on 107 of the die's 532 windows, drawn by the command.
+Three more draws on the same layout passed as well, without a marker::
+
+    signoff run signoff/bodkin_dec.toml --only drc --seed N -j 6 --out build/signoff/a7_drcN
+    N = 2, 3, 4: PASS  drc  3 of 3 items passed
+
+The draws may overlap, so some windows are still unchecked. The
 macros are black boxes whose figures come from typical views and the stated
 macro powers, so their timing, power and IR drop are estimates. The scan
 shift simulation is zero-delay, with the project's own cell models. The B
