@@ -15,9 +15,11 @@ The tree builder takes LVT buffers only (``CTS_BUFFERS`` in
 ``flow/config.mk``), a skew bound of 30 ps, a slew bound of 50 ps at the
 flops and no skew spent on data paths (``-useful_skew 0``). Without the slew
 bound, a leaf behind an elimination row's clock gate drove 43 flops over
-124 um and reached 64 ps at TT, over sign-off's 60 ps. With RVT buffers the same tree came out over 100 ps later. Clock
-wires are priced as M5, the layer that carries the tree, since the
-platform's clock wire values are about 2.7 times M5's.
+124 um and reached 64 ps at TT, over sign-off's 60 ps. With RVT buffers the
+same tree came out over 100 ps later. Clock wires are priced as M5, since
+the platform's clock wire values are about 2.7 times M5's. The router's
+estimate prices the trunk by the layers that it will be routed on, so the M5
+values serve the leaf wires, which run mostly on M4 and M5.
 
 The builder balances the branches behind the 132 clock gates against the
 free branches, so each gate's clock pin sits ahead of the flops by the delay
