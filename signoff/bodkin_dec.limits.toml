@@ -74,3 +74,8 @@ max = 128
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 240
+
+# Outline at RTL freeze: 274.266 x 184.410 um, the 3:2 die at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 50578
