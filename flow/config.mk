@@ -74,6 +74,7 @@ export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_sink_slew $(CTS_MAX_SINK_SLEW) 
   -buf_list {$(CTS_BUFFERS)} $(CTS_EXTRA)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export BODKIN_SDC = $(FLOW_SDC)
 export BODKIN_SCAN_EN_FREE = 1
 

@@ -114,3 +114,13 @@ flow-clock-report:
 	  grep -A1000 '^Clock tree report' $(FLOW_WORK)/clock_tree_$$corner.log > $(FLOW_WORK)/clock_tree_$$corner.rpt; \
 	  test -s $(FLOW_WORK)/clock_tree_$$corner.rpt || exit 1; \
 	done
+
+# Ten worst setup paths at the slow corner and hold paths at the fast one, each corner alone
+.PHONY: flow-worst-paths
+flow-worst-paths:
+	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "flow: no routed database in $(FLOW_RESULTS)"; exit 1; }
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/report_worst_paths.tcl RUN_LOG_NAME_STEM=6_paths_$$corner \
+	    FLOW_CORNER=$$corner FLOW_DB=$(FLOW_RESULTS)/6_final.odb FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    FLOW_PATHS=10 FLOW_REPORT=$(FLOW_WORK)/worst_paths_$$corner.rpt || exit 1; \
+	done

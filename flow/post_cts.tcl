@@ -16,6 +16,7 @@ read_sdc $::env(BODKIN_SDC)
 estimate_parasitics -placement
 
 # Repair setup and hold, then legalize the new cells
+source $flow_dir/repair_timing.tcl
 set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing_helper
 puts "Clock tree: repair added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells"

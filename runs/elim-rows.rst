@@ -23,8 +23,10 @@ Rows   Cells   Logic   Flops   Area (um2)
 52     60,685  60,610  14,683  22,843
 =====  ======  ======  ======  ==========
 
-Each added row costs about 143 cells and 47 flops: a row of the array with its
-pivot record, and the row lists of both lanes.
+Each added row costs about 460 cells, 120 flops and 72 um2 from 32 to 36 rows,
+and about 590 cells, 140 flops and 88 um2 a row from 32 to 48 (the table's
+differences over 4 and 16 rows): a row of the array with its pivot record, and
+the row lists of both lanes.
 
 Decision
 --------
