@@ -289,8 +289,9 @@ Addresses are 32-bit word addresses. Reset values apply at a core reset.
      - ``STATUS``
      - RW1C
      - 0
-     - bit 0 ``FRAME_ERR``, bit 1 ``REFUSED``, bit 2 reserved (reads 0 in the
-       A stepping), bit 8 ``BUSY`` (read-only: a patch-round is in flight)
+     - bit 0 ``FRAME_ERR``, bit 1 ``REFUSED``, bit 2 ``FALLBACK_FLAGGED``
+       (B stepping, reads 0 in the A stepping), bit 8 ``BUSY`` (read-only: a
+       patch-round is in flight)
    * - 0x0004
      - ``DECODES``
      - RO
@@ -313,6 +314,13 @@ Addresses are 32-bit word addresses. Reset values apply at a core reset.
      - bit 0 configuration, bits 6:4 weight table, for patch ``p`` (0 to 15)
 
 Unused bits read as zero.
+
+In the B stepping, ``STATUS.FALLBACK_FLAGGED`` is set when a patch-round is
+delivered that was flagged after its decode used the array. It is set at the
+Z basis ``pf_last`` at which ``FALLBACKS`` and ``FLAGGED`` both count that
+patch-round, so a flagged patch-round that did not use the array, or an
+unflagged one that did, leaves it unchanged. Like bits 0 and 1, it stays set
+until you write 1 to it.
 
 Macro windows
 ~~~~~~~~~~~~~
@@ -398,7 +406,8 @@ table that ``PATCH_CFG`` held when beat 0 was accepted.
    * - ``CTRL.ENABLE`` cleared mid-frame
      - ``rd_ready`` falls at once. Accepted beats stay, and the frame
        completes once the bit is set again. Decodes in flight complete
-   * - ``STATUS`` write of 1 to a bit in the cycle that its event sets it
+   * - ``STATUS`` write of 1 to ``FRAME_ERR``, ``REFUSED`` or
+       ``FALLBACK_FLAGGED`` in the cycle that its event sets it
      - The bit stays set
    * - Output stalled with four rounds of a patch in flight
      - Beat 4 of the next round of that patch waits until the slot is free;
@@ -461,7 +470,8 @@ A register-port reset (``reg_rst_n`` alone):
   matrix write the whole word, as described under Macro windows.
 - A request that is high when the reset ends is passed to the core once the
   core's acknowledge of any earlier access has fallen, and the core takes it
-  as a new access. Decoding is not disturbed.
+  as a new access. Decoding is not disturbed, and the core registers keep
+  their values, ``STATUS`` with ``FALLBACK_FLAGGED`` included.
 
 Both resets together do both of the above.
 

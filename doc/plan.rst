@@ -523,17 +523,179 @@ The B stepping
 --------------
 
 The B stepping changes the A database in metal only, with at most 30 spare
-gates for each change. The A stepping already holds what each change needs.
+gates for each change. The A stepping already holds the hook nets that each
+change needs, and a check in CI finds them by name in the synthesized A
+netlist. The B RTL is the A RTL with the patches in ``eco/`` applied in order,
+and ``make b-rtl`` builds that copy in ``build/b``. B makes two changes.
 
-1. B adds NOT ``unpivoted_syndrome_zero`` as a term of ``step_enable``, so the
-   pass ends once every unpivoted row's residual bit is zero. The correction
-   and the flag do not change, only the latency falls: the columns left
-   unprocessed then have no one in any unpivoted row with a residual, and
-   would solve to zero.
-2. A carries ``fallback_used`` with every decode to the output stage, where it
-   counts fallback and flagged decodes. ``STATUS`` bit 2 is reserved and read
-   from a kept tie net (``status_reserved_bit``). B sets that bit from a spare
-   scan flop on ``flagged AND fallback_used`` and clears it by the bit's
-   write-one-to-clear strobe.
+Stop term
+~~~~~~~~~
 
-A check in CI finds these hook nets by name in the synthesized A netlist.
+B adds one term to the sequencer's step enable::
+
+    step_enable = active AND columns_pending AND NOT unpivoted_syndrome_zero
+
+``unpivoted_syndrome_zero`` is 0 from the hand-over through the load, so the
+first search always runs. At the end of every search cycle the register is
+loaded from the rows as they stand at the start of that step. When it turns 1
+there, every row that has not pivoted before this step has a zero residual
+bit, and this step is the settled step. ``step_enable`` then falls in the
+settled step's XOR cycle. The XOR is not made, the row and window clocks stay
+off, and that cycle ends the pass. It makes the register's final update and
+hands the result to assembly, as the cycle after the last XOR does in A. The
+pivot that the settled step's search registered is dropped. In every other
+search cycle the register is still 0, because a 1 would have ended the pass in
+the XOR cycle before, so a pass never ends in a search cycle.
+
+The correction and the flag are those of A. Every pivot after the settled step
+would come from a row with a zero residual bit, so its XOR changes no residual
+bit. The rows that have pivoted keep their residual bits, the columns that
+would pivot later take zero, and the unpivoted rows end with zero residual
+bits, so the decode is not flagged. A pass that settles only after its last
+step, or never because it is inconsistent, runs every step as in A. The cycle
+budget still charges two cycles for every column, so the same decodes are
+flagged as overflow.
+
+With ``C`` columns and the settled step ``s`` (the number of steps made before
+it), a pass takes these cycles from its first search to the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - A
+     - B
+   * - Settles before its last step (``s < C``)
+     - ``2C + 1``
+     - ``2s + 2``
+   * - Settles after its last step, or is inconsistent
+     - ``2C + 1``
+     - ``2C + 1``
+
+B therefore saves ``2(C - s) - 1`` cycles on a pass that settles early. The
+saving is one cycle less than two for each step not made, because the settled
+step's search cycle still runs. Both bases of the patch-round leave that much
+sooner. Pacing is fixed at ``224 - S`` cycles, so the throughput does not
+change. The reference model takes the stepping as an option (``stepping="B"``)
+and its tests show, on every decode of its generators and test cases, that B's
+corrections, flags and fallback use equal A's and that the latency falls by
+exactly this saving.
+
+Latency profile
+~~~~~~~~~~~~~~~
+
+The reference model computed the latency of every basis of the workload case
+(``tests/cases/workload``, 144 patch-rounds at ``ELIM_ROWS`` = 32, generated
+with seed 1), counted as in `Latency`_ and with ``pf_ready`` high, with
+``python3 model/latency_profile.py --elim-rows 32``. Of the 144 patch-rounds,
+90 use the array, and every one of those passes settles early. B saves 1 to 17
+cycles on them, 3.8 on average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point of 288 bases
+     - A (cycles)
+     - B (cycles)
+   * - Minimum
+     - 47
+     - 47
+   * - 10%
+     - 51
+     - 51
+   * - 25%
+     - 60
+     - 60
+   * - Median
+     - 95
+     - 93
+   * - 75%
+     - 122
+     - 118
+   * - 90%
+     - 151
+     - 144
+   * - 99%
+     - 192
+     - 181
+   * - Maximum
+     - 207
+     - 190
+   * - Mean
+     - 99.9
+     - 97.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency (cycles)
+     - Bases, A
+     - Bases, B
+   * - 40 to 59
+     - 55
+     - 55
+   * - 60 to 79
+     - 24
+     - 24
+   * - 80 to 99
+     - 74
+     - 77
+   * - 100 to 119
+     - 50
+     - 65
+   * - 120 to 139
+     - 39
+     - 30
+   * - 140 to 159
+     - 26
+     - 22
+   * - 160 to 179
+     - 13
+     - 12
+   * - 180 to 199
+     - 5
+     - 3
+   * - 200 to 219
+     - 2
+     - 0
+
+The worst case is unchanged, because a decode that spends the whole budget
+and settles only at its last step takes every step in both steppings.
+
+Fallback flag
+~~~~~~~~~~~~~
+
+A carries ``fallback_used`` with every decode to the output stage, where the
+``FALLBACKS`` and ``FLAGGED`` counters take it, and reads ``STATUS`` bit 2 as
+0 from a kept tie net (``status_reserved_bit``). B makes that bit the sticky
+``FALLBACK_FLAGGED`` flag, held in a spare scan flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect on ``FALLBACK_FLAGGED``
+   * - Delivery of a patch-round that is flagged and used the array
+     - set
+   * - Delivery of a flagged patch-round that did not use the array, or of an
+       unflagged one that did
+     - unchanged
+   * - ``STATUS`` write with bit 2 at 1
+     - cleared
+   * - Both of the above in one ``clk`` cycle
+     - set
+   * - Core reset (``rst_n``)
+     - cleared
+   * - Register-port reset (``reg_rst_n``) alone
+     - unchanged
+
+The set event is ``slot_release AND release_flag AND fallback_used`` in
+assembly, which is the strobe and the copies that the ``FALLBACKS`` and
+``FLAGGED`` counters count, taken at the Z basis's last beat. The bit is
+therefore set at the same edge at which both counters count the patch-round.
+The clear is the write-one-to-clear strobe of bits 0 and 1, and as for them
+the event wins over a clear in the same cycle. Because ``fallback_used`` is 1
+only when no earlier condition flagged the decode (see `Flags and the
+correction`_), the bit is set exactly by a decode that the array finds
+inconsistent. The spare flop has no reset pin, so the core reset clears it
+through gates, synchronously as every core flop is reset.

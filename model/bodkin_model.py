@@ -4,6 +4,8 @@ from dataclasses import dataclass, field
 
 CHECKS = 64
 SITES = 256
+STEPPINGS = ("A", "B")
+WEIGHT_FETCH_CYCLES = 35
 
 
 def scatter_cycles(elim_rows):
@@ -152,6 +154,8 @@ class Array:
     columns: list = field(default_factory=list)
     pivots: int = 0
     settled_step: int = 0
+    steps: int = 0
+    cycles: int = 0
 
 
 def cheap_first(lane, erasure, tables, cheap_weight):
@@ -160,7 +164,9 @@ def cheap_first(lane, erasure, tables, cheap_weight):
     return cheap + [q for q in leftover if q not in cheap]
 
 
-def eliminate(lanes, erasure, tables, cheap_weight, size):
+def eliminate(lanes, erasure, tables, cheap_weight, size, stepping="A"):
+    if stepping not in STEPPINGS:
+        raise ValueError(f"unknown stepping {stepping!r}")
     array = Array()
 
     # Load columns cheap first, X lane ahead of Z lane
@@ -184,9 +190,14 @@ def eliminate(lanes, erasure, tables, cheap_weight, size):
     # B stepping's stop term ends the pass
     pivot_column = [None] * size
     settled = None
+    stopped = False
     for index in range(len(array.columns)):
         if settled is None and not any(residuals[r] for r in range(size) if pivot_column[r] is None):
             settled = index
+            if stepping == "B":
+                stopped = True
+                break
+        array.steps += 1
         hits = [r for r in range(size) if pivot_column[r] is None and coefficients[r] >> index & 1]
         if not hits:
             continue
@@ -201,6 +212,10 @@ def eliminate(lanes, erasure, tables, cheap_weight, size):
     if settled is None and not array.inconsistent:
         settled = len(array.columns)
     array.settled_step = settled
+
+    # Count two cycles a step and one for the final flag update. A stop takes the settled step's
+    # search cycle and makes the final update in place of its XOR cycle.
+    array.cycles = 2 * array.steps + 1 + stopped
 
     # Read each pivot row's residual into its column's qubit
     solution = [0, 0]
@@ -220,14 +235,14 @@ class Analysis:
     columns: int = 0
 
 
-def analyse(syndromes, erasure, tables, cheap_weight, elim_rows=52):
+def analyse(syndromes, erasure, tables, cheap_weight, elim_rows=52, stepping="A"):
     """Run both lanes to completion and the array on whatever they leave."""
     lanes = tuple(run_lane(syndromes[b], erasure, tables[b]) for b in (0, 1))
     rows = sum(len(lane.rows) for lane in lanes)
     columns = sum(lane.leftover.bit_count() for lane in lanes)
     array = None
     if columns and not any(lane.inconsistent for lane in lanes):
-        array = eliminate(lanes, erasure, tables, cheap_weight, max(elim_rows, rows))
+        array = eliminate(lanes, erasure, tables, cheap_weight, max(elim_rows, rows), stepping)
     return Analysis(lanes, array, rows, columns)
 
 
@@ -241,6 +256,7 @@ class Decode:
     rows: int
     columns: int
     settled_step: int = None
+    array_cycles: int = None
 
     @property
     def budget(self):
@@ -264,9 +280,10 @@ def judge(analysis, elim_rows):
     if not reasons and budget_cycles(lane_cycles, analysis.columns) > cap:
         reasons.append("cycle budget")
     fallback_used = not reasons and analysis.columns > 0
-    settled = None
+    settled = array_cycles = None
     if fallback_used:
         settled = analysis.array.settled_step
+        array_cycles = analysis.array.cycles
         if analysis.array.inconsistent:
             reasons.append("array inconsistent")
     flag = bool(reasons)
@@ -277,10 +294,31 @@ def judge(analysis, elim_rows):
     else:
         corrections = tuple(lane.peeled for lane in lanes)
     return Decode(corrections, flag, fallback_used, tuple(reasons), lane_cycles,
-                  analysis.rows, analysis.columns, settled)
+                  analysis.rows, analysis.columns, settled, array_cycles)
 
 
-def decode(syndromes, erasure, tables, cheap_weight, elim_rows):
+def latency_cycles(result, elim_rows):
+    """First-beat latency of the X and Z bases, from the cycle that accepts beat 4, with pf_ready high.
+
+    The lane count already holds the three cycles of the syndrome and erasure read. A decode that
+    reaches the lane cap is not timed and gives None.
+    """
+    if "lane cap" in result.reasons:
+        return None
+    lanes = max(max(result.lane_cycles), WEIGHT_FETCH_CYCLES)
+
+    # Hand-over, then the load and the pass, or the skip cycle
+    if result.fallback_used:
+        ready = lanes + 1 + elim_rows + 2 + result.array_cycles
+    else:
+        ready = lanes + 1 + 1
+
+    # Scatter, then the correction write, the macro read and the first beat
+    first = ready + scatter_cycles(elim_rows) + 4
+    return first, first + 4
+
+
+def decode(syndromes, erasure, tables, cheap_weight, elim_rows, stepping="A"):
     """Decode one patch-round: syndromes and tables are (X, Z) pairs."""
     cap = grow_cap(elim_rows)
     lanes = tuple(run_lane(syndromes[b], erasure, tables[b], cap) for b in (0, 1))
@@ -293,5 +331,5 @@ def decode(syndromes, erasure, tables, cheap_weight, elim_rows):
     within = within and budget_cycles([lane.cycles for lane in lanes], columns) <= cap
     array = None
     if within and not any(lane.inconsistent for lane in lanes):
-        array = eliminate(lanes, erasure, tables, cheap_weight, elim_rows)
+        array = eliminate(lanes, erasure, tables, cheap_weight, elim_rows, stepping)
     return judge(Analysis(lanes, array, rows, columns), elim_rows)
