@@ -41,6 +41,7 @@ $(WORK_HOME)/outline.mk: $(FLOW_NETLIST) $(FLOW_DIR)/outline.tcl
 	set -o pipefail; OUTLINE_FILE=$@ $(OPENROAD_CMD) $(FLOW_DIR)/outline.tcl 2>&1 | tee $(WORK_HOME)/outline.log
 
 # Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/keep_hooks.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
