@@ -1,0 +1,275 @@
+BODKIN-DEC integration
+======================
+
+``bodkin_dec`` is delivered to the chip as a hardened block, 274.266 x
+184.410 um, flat in ASAP7. Its signal pins lie on the west, east and south
+edges on M4 and M5, its supply is the M8 and M9 mesh, and one M7 track in
+every three is left free over the whole block for the top level's
+imaging-data spine. The figures here come from the views of run a7 (commit
+6511798), the A-stepping layout that passed sign-off.
+
+Views
+-----
+
+Each stepping's views are built from its final layout into
+``build/views/<revision>/`` and are not committed. ``MANIFEST`` in the same
+folder lists each file with its SHA-256 sum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents and use
+   * - ``bodkin_dec.gds``
+     - The merged stream of the final layout, copied unchanged. Top cell
+       ``bodkin_dec``, whose extent is the die. You merge it into the chip's
+       stream.
+   * - ``bodkin_dec.lef``
+     - The abstract (``CLASS BLOCK``) for the top level's floorplan,
+       placement and routing. See `Placing the block`_.
+   * - ``bodkin_dec_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), library names ``bodkin_dec_ss`` and so on. See
+       `Timing models`_.
+   * - ``bodkin_dec.v``
+     - The logical netlist, without fill, decap and tap cells and without
+       supply connections, for simulation, timing and equivalence.
+   * - ``bodkin_dec_physical.v``
+     - The physical netlist, with every instance (189,615, of which 126,679
+       are fill, decap and tap cells) and its ``VDD`` and ``VSS``
+       connections, for LVS of the chip.
+   * - ``bodkin_dec_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - Parasitics of the routed block at each corner, for flat timing of the
+       chip (``read_spef -path`` on the block's instance).
+   * - ``bodkin_dec_func.sdc``, ``bodkin_dec_scan_shift.sdc``
+     - The block's constraints in each mode as they stand after the clock
+       tree, for timing the block in its own context.
+
+Building and checking the views
+-------------------------------
+
+You build the A stepping's views from the final layout in
+``build/flow/main`` with::
+
+    make views
+
+The B stepping is built the same way from its own final results folder,
+which must hold ``6_final.odb``, ``6_final.def`` and ``6_final.gds``::
+
+    make views VIEWS_REV=b VIEWS_RESULTS=build/flow/RUN/results/asap7/bodkin_dec/base
+
+The router runs each step in a session of its own on two threads
+(``VIEWS_THREADS``), and the whole build takes about a minute. The scripts
+are in ``flow/views/`` and the targets in ``flow/views.mk``.
+
+``make views-check``, with the same variables, reads every view back with
+the tool that takes it and fails when a view is missing, does not read
+without a warning, or does not match the layout. It takes under a minute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Read back and checked
+   * - Abstract and timing models
+     - A top level with one ``bodkin_dec`` instance is linked in a session
+       for each corner from the kit's technology and cell LEFs, the abstract
+       and that corner's model. The block is placed, its pins are reported,
+       and a path through each kind of arc is timed. The abstract's and the
+       model's pins must agree, each pin must lie on its edge, layer and
+       track in bit order, and the clock-to-output arcs and the clock
+       insertion must fall from SS to TT to FF.
+   * - Abstract against the layout
+     - M1 to M6 are obstructed over the die, every M7 shape of the layout
+       lies under an M7 strip, no strip comes within 0.048 um of a reserved
+       track's centre, and every M8 and M9 shape lies inside a supply pin of
+       its own net.
+   * - Parasitics
+     - Each corner's file is read against the logical netlist. Every net with
+       a load must be annotated. The 1,863 drivers that stay unannotated are
+       the unused outputs of spare cells and adders.
+   * - Constraints
+     - Each mode's file is read alone on the routed database. Both clocks
+       must be propagated, and the worst setup and hold slack must equal
+       those of the constraints that the file was written from.
+   * - Stream
+     - KLayout reads the file. It must hold the one top cell
+       ``bodkin_dec``, whose extent equals the die, and equal the final
+       layout's stream byte for byte.
+
+On run a7's views all 42 checks pass. ``make views-check-faults`` runs
+``views-check`` on six faulty copies (a timing model cut in half, no stream,
+an obstruction on a reserved M7 track, the slow model delivered as the fast
+one, a net missing from the parasitics, and a cell that the design lacks in
+the constraints), and each fails with its own message.
+
+Placing the block
+-----------------
+
+The pins sit at the die edge as 0.024 x 0.240 um shapes, with bus bits
+ascending northwards on the side edges and eastwards on the south edge.
+Positions are pin centres from the block's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 52 30
+
+   * - Edge
+     - Layer
+     - Pins, in order
+     - Centres
+   * - West
+     - M4
+     - ``rd_valid``, ``rd_ready``, ``rd_last``, ``rd_patch[3:0]``,
+       ``rd_data[127:0]`` (135 pins)
+     - y 72.924 to 111.516 um, 0.288 um apart
+   * - East
+     - M4
+     - ``pf_valid``, ``pf_ready``, ``pf_last``, ``pf_flag``, ``pf_basis``,
+       ``pf_patch[3:0]``, ``pf_data[63:0]`` (73 pins)
+     - y 81.852 to 102.588 um, 0.288 um apart
+   * - South
+     - M5
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``,
+       ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``, ``clk``, ``rst_n``, ``scan_en``,
+       ``scan_in[15:0]``, ``scan_out[15:0]`` (120 pins)
+     - x 143.676 to 160.812 um, 0.144 um apart
+
+Place the block in R0 at an x offset that is a multiple of 0.192 um and a
+y offset that is a multiple of 0.048 um. The pins then stay on your M4 and M5
+tracks, and the block's reserved M7 tracks, at x = 0.016 + 0.192 m um from
+its west edge, fall on your M7 tracks (floorplan guide, Reserved M7 tracks).
+``views-check`` places the block at (19.2, 21.6) um.
+
+Route your spine over the block on the reserved tracks only. The abstract
+obstructs M1 to M6 over the whole die and, on M7, each of the block's own
+tracks with a strip one wire wide (0.032 um), so a wire on a reserved track
+keeps the minimum spacing to both neighbours. The block's own obstructions of
+the reserved tracks are not in the abstract.
+
+The supply pins ``VDD`` and ``VSS`` are the block's whole M8 and M9 mesh,
+1.6 um straps with a ``VDD`` and ``VSS`` pair every 5.4 um. The abstract has
+no obstruction on M8 and M9, because these pins hold every shape that the
+block has there. You connect your supply to them. The block uses no layer
+above M9.
+
+Clocks and resets
+-----------------
+
+Both clocks enter on the south edge and reach their sinks through the
+block's own trees. The insertion below runs from the clock pin to the
+earliest and the latest sink, at zero input transition, with the block's
+on-chip variation derates. It is the models' clock tree path of run a7. The
+mean arrival at the registers, which the port budgets count from, is that of
+sign-off of run a7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Insertion SS (ps)
+     - Insertion TT (ps)
+     - Insertion FF (ps)
+     - Mean arrival SS, TT, FF (ps)
+   * - ``clk``
+     - 1,111 ps (900 MHz)
+     - 190.3 to 308.3
+     - 142.0 to 224.0
+     - 114.8 to 178.2
+     - 267, 197, 159
+   * - ``reg_clk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - 72.9 to 80.1
+     - 55.5 to 60.5
+     - 44.9 to 49.4
+     - 89, 66, 53
+
+The port budgets count from the mean arrival. They are 445 ps for the ``rd_``
+ports, 555 ps for the ``pf_`` ports, 4.0 ns for the ``reg_`` ports and 444 ps
+for the scan ports of ``clk`` (4.0 ns in ``scan_shift`` and for chain 15 on
+``reg_clk``). In the written constraints each port delay refers to the clock
+pin of one register near the mean arrival (``-reference_pin``), so the files
+need no script of the block's own.
+
+Each reset input has its own two-flop synchronizer and acts while its clock
+runs. ``rst_n`` must stay low for at least 4 ``clk`` cycles and ``reg_rst_n``
+for at least 4 ``reg_clk`` cycles. At power-up, keep ``rst_n`` low until
+``reg_rst_n`` has been low for its 4 ``reg_clk`` cycles. Until its own reset
+has acted, the register front end can present an arbitrary request, which a
+core already out of reset takes as a register access that can write
+``CTRL`` (interface document, Resets).
+
+Timing models
+-------------
+
+Each model is written in a session that holds only its own corner's
+libraries, because with several corners loaded every model takes the slow
+clock-to-output and hides hold at the top level. The fast model therefore has
+the fast arcs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc ``clk`` to ``pf_valid``, no load
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - Early
+     - 430.4
+     - 308.6
+     - 239.6
+   * - Late
+     - 621.7
+     - 440.9
+     - 338.7
+
+The models are written from the functional constraints with the tree built
+and ``scan_en`` free, as the layout is timed, so the scan ports keep their
+arcs. The input drivers are dropped first, since the model writer would count
+the clock pin's driver into every arc. Note these points when you time the
+chip with the models:
+
+- The arcs include the block's derates (0.95 early and 1.05 late, 0.90 and
+  1.10 on the macros). Set your own derate on the block's cell to 1.0 to
+  avoid counting them twice.
+- The writer leaves out exceptions with ``-to``, so the models carry setup
+  and hold checks on ``rst_n`` and ``reg_rst_n``, which the block bounds by
+  1,111 ps without a hold check, and checks of ``scan_en`` against
+  ``reg_clk``, which the functional mode does not time. Constrain these pins
+  at the top level as the block's constraints do.
+- The area in the models is the cell area (23,106.4 um2). The outline is in
+  the abstract.
+
+Parasitics and constraints
+--------------------------
+
+The flow extracts with one set of rules for every corner on this kit, so the
+three parasitics files hold the same resistance and capacitance. Each is
+extracted in its own corner's session and they differ only in rounding.
+Sign-off of run a7 likewise finds 130.3 pF of wire at SS, TT and FF.
+
+The constraint files are written after the mode's constraints are read on
+the routed database with the tree marked as built. The clocks are
+propagated, ``scan_en`` is held at 0 in ``func`` and at 1 in ``scan_shift``
+(shift at 100 MHz on both clocks), and the drivers, loads, derates and the
+exceptions of the register-port and reset crossings are included.
+
+Macro models
+------------
+
+The 18 SRAM and register-file macros inside the block have typical views
+only. Their cells carry twice the usual derate in the block's constraints,
+and the block's timing, its power (105.2 mW in sign-off of run a7, 100.0 mW
+of it in the macros at their stated powers) and its static drop (0.70%, or
+4.9 mV) are estimates. The models, the parasitics and the constraints of
+both steppings inherit this status.
+
+B stepping latency profile
+--------------------------
+
+This section receives the latency profile of the B stepping once its layout
+is final and its views are built and checked as above.
