@@ -5,6 +5,7 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(PROJECT_ROOT)/tools/tools.mk
 include $(PROJECT_ROOT)/flow/flow.mk
 include $(PROJECT_ROOT)/flow/views.mk
+include $(PROJECT_ROOT)/flow/xor.mk
 include $(PROJECT_ROOT)/eco/eco.mk
 
 SIGNOFF_CONFIG = signoff/bodkin_dec.toml
