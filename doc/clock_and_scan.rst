@@ -17,9 +17,10 @@ flops and no skew spent on data paths (``-useful_skew 0``). Without the slew
 bound, a leaf behind an elimination row's clock gate drove 43 flops over
 124 um and reached 64 ps at TT, over sign-off's 60 ps. With RVT buffers the
 same tree came out over 100 ps later. Clock wires are priced as M5, since
-the platform's clock wire values are about 2.7 times M5's. The router's
-estimate prices the trunk by the layers that it will be routed on, so the M5
-values serve the leaf wires, which run mostly on M4 and M5.
+the platform's clock wire resistance is about 2.7 times M5's (and its RC about
+2.2 times). The router's estimate prices the trunk by the layers that it will
+be routed on, so the M5 values serve the leaf wires, which run mostly on M4
+and M5.
 
 The builder balances the branches behind the 132 clock gates against the
 free branches, so each gate's clock pin sits ahead of the flops by the delay
@@ -78,7 +79,9 @@ inverters that repair put on the scan links.
 
 ``make scan-check`` traces every chain in the routed layout and shifts a
 random pattern through all of them in simulation. It fails on a cut,
-misordered or merged chain, a chain that mixes clocks, or a flop on no chain.
+misordered, merged or looped chain, a chain that mixes clocks, or a flop on no
+chain. Its test shows it failing on a cut chain, a misordered chain, a loop, a
+flop off its chain and a scan enable tied low.
 
 Results
 -------
@@ -139,7 +142,7 @@ Checks after routing
 
 ``make routed-checks`` runs the project's checks of the routed layout that
 sign-off does not make. Each fails with exit code 1 and says why, and each
-has pytest cases in ``tests/scripts`` that show it failing on a bad input.
+has a test in ``tests/scripts`` that shows it failing on a bad input.
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and who worked concrete cases through it. Each
-finding below held for the plan, which was then changed. The last column names
-the test or run that covers it and says whether it has run yet.
+These cases were worked through the plan before design work. Each finding
+below held for the plan, which was then changed. The last column names the
+test or run that covers it and says whether it has run yet.
 
 Findings R1 to R12
 ------------------
@@ -27,14 +26,14 @@ Findings R1 to R12
        D1), so the lanes and the array are always free in time. Latency is
        stated with ``pf_ready`` high.
      - Bench runs ``burst`` and ``workload`` pass, largest
-       ``FIGURE latency_cycles`` 232 over all runs (CI, commit cebdb3e)
+       ``FIGURE latency_cycles`` 232 over all runs (sign-off run a7)
    * - R2
      - With the output stalled and four rounds in flight, round r+4 of a patch
        maps to the slot of round r's undelivered correction and overwrites it.
      - high
      - Beat 4 waits until its slot was released by the earlier Z basis
        ``pf_last``.
-     - Bench run ``stall`` passes (CI, commit cebdb3e)
+     - Bench run ``stall`` passes (sign-off run a7)
    * - R3
      - Sizing ``ELIM_ROWS`` by cell count alone can pick 63 or 64 rows, where
        the grow and peel cap is shorter than the weight fetch.
@@ -51,15 +50,15 @@ Findings R1 to R12
      - high
      - Columns are every leftover support qubit; rows are every check that
        they touch; every done check's parity is checked.
-     - Model tests and bench run ``array`` pass, with the syndrome check on
-       every unflagged correction (CI, commit cebdb3e)
+     - Model tests pass, and bench run ``array`` passes with the syndrome
+       check on every unflagged correction (sign-off run a7)
    * - R5
      - A patch switched between configurations while its rounds are in
        flight is peeled with one matrix and eliminated with the other.
      - high
      - Configuration and weight table are latched at beat 0. A write to a
        configuration or table in use is refused with a sticky bit.
-     - Bench run ``config`` passes (CI, commit cebdb3e)
+     - Bench run ``config`` passes (sign-off run a7)
    * - R6
      - B's stop term on a fixed-count sequencer hangs or runs on, and stale
        pivot records give wrong corrections.
@@ -119,8 +118,8 @@ Findings R1 to R12
        drop about 32 mV.
      - medium
      - Each macro gets its own M5 and M6 grid, with M6 under the M8 lines.
-     - Sign-off's static IR drop is 0.70% (4.9 mV) at the stated macro
-       powers on run a7, within 2%, and its grid check passes. The
+     - Sign-off's static IR drop is 0.70% (4.9 mV) on run a7, with 100.0 mW
+       on the macros, within 2%, and its grid check passes. The
        floorplan's grid check (every M6 strap under an M8 line) passes on
        every run
 
@@ -173,8 +172,8 @@ as it then stood.
      - medium
      - The ``step_enable`` paths keep a 100 ps reserve at SS, reported by the
        project's timing script.
-     - The project's ``step_enable`` check passes on run a6: 45 endpoints,
-       worst +416 ps at SS (Clock tree and scan, Checks after routing). Its
+     - The project's ``step_enable`` check passes on run a7: 45 endpoints,
+       worst +450 ps at SS (Clock tree and scan, Checks after routing). Its
        tests see it fail on an endpoint at 80 ps, and the layout of run full1
        timed at a 711 ps period fails it at 19 endpoints.
 

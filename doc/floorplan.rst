@@ -85,8 +85,9 @@ the pins over that track density, plus a 2 um keep-out on each side:
 Every channel keeps its rows, even the column-form channel with 4.6 um of rows
 between its keep-outs, because each row piece has a tap cell at both ends (see
 `Keep-outs and taps`_). The rows give the spare cells a place in every channel.
-The placer also puts logic there, and after placement the rows are filled as
-follows:
+The placer also puts logic there. A placement made when these rows were
+added filled them as follows. The log of that measurement was not kept, and
+the figures have not been measured again on a later layout.
 
 .. list-table::
    :header-rows: 1
@@ -198,11 +199,12 @@ array's cells at a density of 0.6. The region holds the ``u_elim`` registers
 and the unnamed logic that feeds them, traced back to registers, ports and
 macros, because synthesis keeps hierarchical names on registers only. On the
 present netlist that is 2,582 registers and 7,477 other cells, 1,654 um2, in
-a region 52.5 um on a side. Other cells stay out of it. Without the region the
-placer spreads the array's registers over 130 um, with their centre 23 um
-north of the mid-line. With it they lie within 30 um of the mid-line, the
-worst setup slack after placement is the same, and the wire length grows by
-5%. A region over the whole free width between the window and the corner
+a region 52.5 um on a side. Other cells stay out of it. The region was
+chosen in trials on the 48-row netlist of the first placement. Without the
+region the placer spread the array's registers over 130 um, with their centre
+23 um north of the mid-line. With it they lay within 30 um of the mid-line,
+the worst setup slack after placement was the same, and the wire length grew
+by 5%. A region over the whole free width between the window and the corner
 channel cost 220 ps of slack on a port path, because it pushed assembly's
 logic away from the east pins.
 
@@ -422,13 +424,15 @@ to the supply pins at the die edge, which the step after the grid removes, so
 the block's supply pins stay on M8 and M9.
 
 The pitches come from the drop. With the stock 5.4 um core straps and a mesh
-every 10.8 um, a static analysis of the placed block (typical corner, 10%
-input activity, 118 mW, the mesh fed along all its M9 straps) found 4.6% at the
-register files and 2.8% under a strong buffer between two straps. The same
-analysis of the present placement (112 mW) gives 1.5% on VDD and 1.4% on VSS. The denser grid takes 14% of the M5
-and M6 routing resources. Global routing of the placed block used 26% of the
-tracks, and 236 grid edges, 0.2% of the die, went past the derated capacity
-with free tracks left on every one.
+every 10.8 um, an early static analysis of the placed block (typical corner,
+10% input activity, 118 mW, the mesh fed along all its M9 straps) found 4.6%
+at the register files and 2.8% under a strong buffer between two straps, and
+the denser grid took 14% of the M5 and M6 routing resources. The logs of
+those trials were not kept. The flow's drop analysis of the routed layout of
+run a7 (slow corner, 109 mW) gives 1.21% on VDD and 1.54% on VSS, and sign-off
+gives 0.70% and 0.59%. Global routing of run a7 used 24% of the tracks, and
+103 grid edges went past the derated capacity by 107 tracks, with free tracks
+left on every one.
 
 After the grid is built, a check confirms that every M6 strap lies under an M8
 line and that no M7 supply shape reaches a reserved track, and the floorplan

@@ -261,9 +261,7 @@ cycle count and ``C`` the columns over both lanes:
 
    * - Part
      - Cycles
-   * - Ingest, last beat to lane start
-     - 3
-   * - Grow and peel, both lanes in parallel
+   * - Ingest, then grow and peel, both lanes in parallel
      - L
    * - Hand-over to the array
      - 1
@@ -280,17 +278,21 @@ cycle count and ``C`` the columns over both lanes:
    * - Z basis behind X
      - 4
    * - Total, Z basis
-     - L + 2C + N + 15 + S
+     - L + 2C + N + S + 12
 
-The columns enter at the far end of the array and shift to the window's head,
+The lane count starts at 3 in the cycle after ``lane_start``, so ``L``
+already holds the three cycles from the last beat to the lane start. The
+columns enter at the far end of the array and shift to the window's head,
 so the load takes ``N + 2`` cycles whatever the column count, and a pass only
 runs when at least one column is left. The lanes and the array share one
 budget, ``GROW_CAP = 220 - N - S`` (182 at the chosen 32 rows). A lane stops when its
 count passes ``GROW_CAP``, and a decode whose ``L + 2C`` passes it is flagged
-as overflow before the array starts. The worst case therefore stays at 235
-cycles, five under the specification's 240, for every allowed setting. A
-decode that leaves few columns gives the lanes most of the budget, and one
-that fills the array leaves them ``GROW_CAP - 2N``.
+as overflow before the array starts. The worst case therefore stays at 232
+cycles, eight under the specification's 240, for every allowed setting. The
+bench's dense run holds a decode with ``L + 2C`` at exactly ``GROW_CAP``, and
+its largest ``FIGURE latency_cycles`` is 232. A decode that leaves few columns
+gives the lanes most of the budget, and one that fills the array leaves them
+``GROW_CAP - 2N``.
 
 The first plan gave the lanes a fixed cap of ``220 - 3N - S`` (68 cycles at 48
 rows) and kept the full array time in reserve. The reference model showed that
@@ -467,17 +469,18 @@ The drop budget is 2% of the 0.7 V typical supply, 14 mV on each rail, at the
 stated macro powers (10 x 3.0 mW plus 8 x 1.2 mW, 39.6 mW) and the workload's
 cell power. It is shared out as about 4 mV in the M8 and M9 mesh from the
 block's pins, 5 mV in the M5 and M6 straps and the macro grids, and 5 mV in the
-M1 and M2 rails. A first estimate of the floorplan's grid, at the typical
-corner with 10% input activity and 112 mW in all, fed along every M9 strap,
-gave 1.5% on VDD and 1.4% on VSS. That is the flow's estimate, not sign-off,
-which uses the workload's activity and the block's real pins.
+M1 and M2 rails. The flow's drop analysis of the routed layout of run a7, at
+the slow corner with 109 mW in all, gives 1.21% on VDD and 1.54% on VSS. That
+is the flow's estimate, not sign-off, which uses the workload's activity and
+the block's real pins.
 
 Clock tree
 ----------
 
-``clk`` reaches about 11,900 sinks: the scan flops, the spare scan flops, the
-132 clock gates and the 18 macro clock pins. ``reg_clk`` reaches the 88 flops
-of the register-port front end. The tree is built for these targets:
+``clk`` reaches about 12,000 clock pins: the 11,848 scan flops, spares
+included, the 132 clock gates and the 24 clock pins of the 18 macros.
+``reg_clk`` reaches the 88 flops of the register-port front end. The tree is
+built for these targets:
 
 .. list-table::
    :header-rows: 1
@@ -496,15 +499,16 @@ of the register-port front end. The tree is built for these targets:
      - the fakeram hold time of 50 ps plus derate (review finding R11)
    * - Clock wires
      - M5, with the flow's clock wire RC set for that layer
-     - the platform's default clock RC is about 2.7 times M5's
+     - the platform's default clock wire resistance is about 2.7 times M5's
    * - Insertion delay
      - under 300 ps
      - the stock tree reached 305 to 414 ps with 109 ps of skew
 
 Clock gates are balanced with the free branches, and ``scan_en`` gets a buffer
-tree of its own. The stock tree, run once to see its result, needed 9,018 hold
-buffers, most of them on scan links between neighbouring flops (runs/, clock
-tree trial), so the designed tree must keep skew between chain neighbours low.
+tree of its own. The stock tree needed 9,018 hold buffers in its trial and
+10,216 in the first routed layout, most of them on scan links between
+neighbouring flops (runs/, clock tree trial and first whole sign-off), so the
+designed tree must keep skew between chain neighbours low.
 
 Spare cells
 -----------

@@ -13,8 +13,8 @@ From the last whole run to this one
 -----------------------------------
 
 Each run below is the whole flow from the floorplan, then the whole sign-off
-command. Runs a3 and a4 were stopped or trial routes, and are kept in the
-table of runs.
+command. Run a3 was stopped and is kept in the table of runs. Run a4, a
+trial route without sign-off, is in neither table.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +110,7 @@ Figures
 
 The setup slack at SS fell from +131 ps in run a6 to +60 ps in run a7. The
 worst path runs from the X lane's peel rows through a carry chain to the Z
-lane's ``streaming`` flop, and ends in three hold buffers (92 ps) that repair
+lane's ``streaming`` flop, and ends in three hold buffers (96 ps) that repair
 added for the 15 ps hold margin, so a smaller hold margin there would give
 setup slack back. The ``step_enable`` paths keep +450 ps by the project's
 check.
@@ -122,8 +122,10 @@ Checks of the project's own
 (0.64%, at most 28%), no shape on the 1,429 reserved M7 tracks, 45
 ``step_enable`` endpoints with at least +450 ps at SS (at least 100), and all
 16 scan chains shifting a random pattern (33 passed). ``make reset-sim`` and
-``make reset-sim-netlist`` pass (338 checks each). The clock tree figures are
-in Clock tree design.
+``make reset-sim-netlist`` passed (338 checks each) on the same RTL and on an
+earlier synthesis, whose netlist is identical to the one that run a7 was laid
+out from. They were not run again for a7. The clock tree figures are in Clock
+tree design.
 
 Not checked
 -----------

@@ -58,7 +58,8 @@ stage with the 15 ps margin.
      - 267 to 337
      - 71
      - 2,578
-     - 25 ps later for 6 ps less skew; the bound of 30 ps was kept
+     - 25 ps later with 2 ps more skew (71 ps against 69); the bound of 30 ps
+       was kept
    * - cxB, taps
      - taps at any pin of a tree cell within 80 um, three rounds of
        correction
@@ -73,6 +74,10 @@ stage with the 15 ps margin.
      - 65
      - 2,386
      - no gate was copied; no change
+
+The logs of cxA and cxB now hold later reruns. The first two cxA rows, the
+hold buffers of cxA with LVT buffers and the RVT row of cxB therefore rest on
+this record alone.
 
 Run a3 (commit 871b6e1) then took the whole flow from the floorplan to GDS
 with the tree of trial cxB, taps: the tree builder reported 262 to 326 ps and
@@ -121,7 +126,9 @@ from run a5's placed database, on 3 threads, bounded the slew at the flops:
      - 3,545
      - +196.2 ps
 
-The bound of 50 ps was taken, since 40 ps put the mean latency over 300 ps.
+No routed clock report of run a5 was kept, so the a5 row rests on this record
+alone, apart from its hold buffers. The bound of 50 ps was taken, since 40 ps
+put the mean latency over 300 ps.
 Run a6 (commit 2632a41) adds it, and leaves ``scan_en`` free in the flow, so
 that design repair sees the scan enable tree.
 

@@ -65,10 +65,11 @@ Figures
 
 Every check of timing, power, grid, routing, LVS, equivalence, crossings and
 function passed on this first routed database, with the stock clock tree and
-its 9,018 hold buffers. The 6 DRC markers lie where the supply's via stacks
-from M6 to M8 stand just west of the south-east correction macro, at 3 to
-6 um above the core's lower edge; the cause is not yet traced. The deck ran on
-a fifth of the windows, so more markers of the same rule may stand elsewhere.
+its 10,216 hold buffers (8,337 in the tree stage and 1,879 after global
+routing). The 6 DRC markers lie where the supply's via stacks from M6 to M8
+stand just west of the south-east correction macro, at 3 to 6 um above the
+die's lower edge; the cause is not yet traced. The deck ran on a fifth of the
+windows, so more markers of the same rule may stand elsewhere.
 
 Record run
 ----------
@@ -83,8 +84,9 @@ on the same 6 markers), so the record check now has its reference::
 The project's scan-shift simulation (``make scan-check``) traced all 16
 chains on the routed netlist (15 of 789 to 790 flops on ``clk``, one of 88 on
 ``reg_clk``, 11,936 scan flops including the spares) and shifted a random
-pattern through them: 33 passed, 0 failed. Its test sees it fail on a cut
-chain, a misordered chain, a loop and a tied scan enable.
+pattern through them: 33 passed, 0 failed. The log of this scan check was
+not kept. Its test sees it fail on a cut chain, a misordered chain, a loop and
+a tied scan enable.
 
 Not checked
 -----------

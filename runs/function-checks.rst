@@ -3,7 +3,7 @@ Function checks
 
 The sign-off command's function group (``signoff run signoff/bodkin_dec.toml
 --only lock,design,bench,coverage,mutants``) was run three times as the
-testbench came in. Each took about 5 minutes.
+testbench came in. The runs took 1 to 5 minutes.
 
 First run
 ---------
@@ -39,7 +39,7 @@ Third run
 A twelfth run (dense traffic on two code placements that reach the last groups
 of the index trees, rows past 11 and correction reads while the output
 streams) and sharper configuration, malformed and register cases were added.
-The command then gave::
+The command then passed all five checks. Its report gives, in summary::
 
     PASS  lock
     PASS  design
@@ -52,10 +52,9 @@ Each of the eight earlier survivors was checked against the final bench by
 building its mutated netlist again, and each fails at least one run. Five of
 them rest on the dense run alone.
 
-After the register port's review fixes landed (commit cebdb3e), the CI run in
-a fresh clone gave the same verdicts for lock, design, bench and mutants (30
-of 30, 20 of 20), and run function3 gave coverage of 99.34% of lines and
-98.83% of branches.
+After the register port's review fixes (commit 3122735), run function3 gave
+coverage of 99.34% of lines and 98.83% of branches, and sign-off run a7
+caught 30 of 30 and 20 of 20 mutants.
 
 Not checked
 -----------

@@ -66,7 +66,8 @@ clusters and 2.55% of the cell area in spares. The floorplan check passes (7
 of 7) and the early sign-off of the placed DEF passes its lock, taps, SDC,
 constraints and exceptions in both modes. SLVT cells are 3.8% of the placed
 cells. The CI run of ``make place`` in a fresh clone of the same commit
-placed the same 58,157 cells from the same 51,558-cell netlist.
+placed the same 58,157 cells from the same netlist of 51,540 cells and 18
+macros. The log of that CI run was not kept.
 
 Not checked
 -----------
@@ -74,5 +75,6 @@ Not checked
 Nothing after placement ran on these runs except r32cts (see the record Clock tree trial) and full1 (First whole
 sign-off).
 Global routing was not run, so the channel fill of the new rows in the
-round-buffer channel (23.6% logic) is not known to route. The setup figures
-are the placement stage's estimates, not sign-off.
+round-buffer channel (23.6% logic, by a measurement whose log was not kept)
+is not known to route. The setup figures are the placement stage's
+estimates, not sign-off.

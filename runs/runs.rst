@@ -3,8 +3,11 @@ Runs
 
 One line for each layout run that decided something. Setup slack is the
 placement stage's own estimate at SS 0.63 V 100 C with 5% derates, before
-routing; hold is at the fast corner after the clock tree. The records beside
-this table say what each run decided.
+routing, unless the row names the routed flow or sign-off. The hold column
+gives sign-off's worst hold slack where sign-off ran and the hold buffers that
+repair added where they were counted. For r32cts it also gives the endpoints
+that failed hold after the tree. The records beside this table say what each
+run decided.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +68,7 @@ this table say what each run decided.
      - +120 (sign-off, SS)
      - 0
      - +11.2 ps at FF (sign-off)
-     - 213 tracks on 196 edges, none short
+     - 204 tracks on 194 edges, none short
      - 6 (one rule, sampled)
      - 274.27 x 184.41 um, 49.5% routed
      - First whole sign-off
@@ -84,7 +87,7 @@ this table say what each run decided.
      - clock tree stage alone
      - not run
      - not run
-     - 1,887 to 8,337 buffers in the tree stage
+     - 1,887 to 4,463 buffers in the tree stage
      - not run
      - not run
      - as full1
@@ -92,7 +95,7 @@ this table say what each run decided.
    * - a3
      - 871b6e1
      - GDS; sign-off stopped for a3's successor
-     - +78.8 (flow, SS)
+     - +78.8 (flow, SS, report not kept)
      - 0
      - 3,825 buffers
      - 162 tracks on 155 edges, none short
