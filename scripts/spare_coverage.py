@@ -15,6 +15,11 @@ SPARE_TYPES = ["INVx1", "BUFx2", "NAND2xp5", "NOR2xp33", "AND2x2", "OR2x2",
                "XOR2xp5", "AOI21xp5", "OAI21xp5", "AO22x1", "SDFHx1"]
 SKIPPED_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
+# The share is measured against the routed layout's cells. A placed layout lacks the clock tree,
+# repair and hold buffers, which added 6.5% to the cells of run a7 (8,971.8 um2 routed against
+# 8,429.3 um2 placed), so its cell area is scaled up by that much.
+PLACED_GROWTH = 1.065
+
 
 def read_lef_sizes(paths):
     sizes = {}
@@ -60,7 +65,9 @@ def read_def(path):
             name = match.group(1).replace("\\", "")
             components.append((name, match.group(2), int(match.group(3)) / units,
                                int(match.group(4)) / units, match.group(5)))
-    return (x_low, y_low, x_high, y_high), components, row_boxes
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    routed = bool(nets and re.search(r"\+\s+ROUTED\b", nets.group(1)))
+    return (x_low, y_low, x_high, y_high), components, row_boxes, routed
 
 
 def report_uncovered(points, worst_distance, worst_kind, columns, rows, args, macros, row_boxes):
@@ -119,7 +126,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--max-distance", type=float, default=20.0)
-    parser.add_argument("--min-share", type=float, default=2.0)
+    parser.add_argument("--min-share", type=float, default=1.9, help="least spare share of the routed cell area, in %%")
+    parser.add_argument("--max-share", type=float, default=2.1, help="largest spare share of the routed cell area, in %%")
+    parser.add_argument("--growth", type=float,
+                        help=f"routed over placed cell area (default {PLACED_GROWTH} on a placed DEF, 1 on a routed one)")
     parser.add_argument("--step", type=float, default=1.0)
     args = parser.parse_args()
 
@@ -128,8 +138,10 @@ def main():
         platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
         lefs = glob.glob(os.path.join(platform, "*.lef"))
     sizes, classes = read_lef_sizes(lefs)
-    (x_low, y_low, x_high, y_high), components, row_boxes = read_def(args.def_file)
-    print(f"spare coverage: core {x_high - x_low:.1f} x {y_high - y_low:.1f} um, {len(components)} placed instances")
+    (x_low, y_low, x_high, y_high), components, row_boxes, routed = read_def(args.def_file)
+    growth = args.growth if args.growth is not None else (1.0 if routed else PLACED_GROWTH)
+    print(f"spare coverage: core {x_high - x_low:.1f} x {y_high - y_low:.1f} um, {len(components)} placed instances, "
+          f"{'routed' if routed else 'not routed'}")
 
     # Sort spare cells by type and add up the areas
     spare_centres = {kind: [] for kind in SPARE_TYPES}
@@ -192,11 +204,20 @@ def main():
 
     report_uncovered(points, worst_distance, worst_kind, len(xs), len(ys), args, macros, row_boxes)
 
-    share = 100.0 * spare_area / cell_area if cell_area > 0 else 0.0
-    verdict = "ok" if share >= args.min_share else "FAIL"
-    if verdict == "FAIL":
+    # Measure the share against the cell area of the routed layout, projected on a placed one
+    if cell_area <= 0:
+        print("spare coverage: FAIL, no standard cells besides spares")
         failures += 1
-    print(f"spare coverage: spare area {spare_area:.1f} um2, {share:.2f}% of {cell_area:.1f} um2 of cells  {verdict}")
+    else:
+        share = 100.0 * spare_area / cell_area
+        routed_area = growth * cell_area
+        routed_share = 100.0 * spare_area / routed_area
+        verdict = "ok" if args.min_share <= routed_share <= args.max_share else "FAIL"
+        if verdict == "FAIL":
+            failures += 1
+        print(f"spare coverage: spare area {spare_area:.1f} um2, {share:.2f}% of {cell_area:.1f} um2 of cells")
+        print(f"spare coverage: {routed_share:.2f}% of {routed_area:.1f} um2 of routed cells (growth {growth:.3f}), "
+              f"band {args.min_share:.2f}% to {args.max_share:.2f}%  {verdict}")
     print(f"spare coverage: {'PASS' if failures == 0 else 'FAIL'} ({failures} failed)")
     return 0 if failures == 0 else 1
 

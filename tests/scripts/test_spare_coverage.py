@@ -1,4 +1,4 @@
-"""Spare coverage script on good and thinned placements"""
+"""Spare coverage script on good, thinned, sparse and crowded placements"""
 
 import pathlib
 import subprocess
@@ -8,8 +8,12 @@ SCRIPT = pathlib.Path(__file__).resolve().parents[2] / "scripts" / "spare_covera
 TYPES = ["TIELOx1", "INVx1", "BUFx2", "NAND2xp5", "NOR2xp33", "AND2x2", "OR2x2",
          "XOR2xp5", "AOI21xp5", "OAI21xp5", "AO22x1", "SDFHx1"]
 
+# Eight clusters take 9.798 um2. Logic of 7,888 NAND2xp5 cells (460.0 um2) puts them at 2.13%
+# of the placed cells, 2.00% of the routed cells projected from it.
+GOOD_LOGIC = 7888
 
-def write_def(path, cluster_points, filler_cells, macro=False):
+
+def write_def(path, cluster_points, logic_cells, macro=False, routed=False):
     units = 1000
     rows = []
     components = []
@@ -22,16 +26,20 @@ def write_def(path, cluster_points, filler_cells, macro=False):
     for cluster, (x, y) in enumerate(cluster_points):
         for position, kind in enumerate(TYPES):
             components.append(f"- spare_{cluster}_{position}_{kind} {kind}_ASAP7_75t_L + PLACED ( {int((x + position * 0.3) * units)} {int(y * units)} ) N ;")
-    for index in range(filler_cells):
-        components.append(f"- logic_{index} NAND2xp5_ASAP7_75t_L + PLACED ( {index * 270} 27000 ) N ;")
+    for index in range(logic_cells):
+        components.append(f"- logic_{index} NAND2xp5_ASAP7_75t_L + PLACED ( {(index % 100) * 270} {(index // 100) * 270} ) N ;")
+    nets = []
+    if routed:
+        nets = ["NETS 1 ;", "- logic_net ( logic_0 Y ) ( logic_1 A )", "  + ROUTED M2 ( 0 0 ) ( 270 * ) ;", "END NETS"]
     text = ["VERSION 5.8 ;", "DESIGN probe ;", f"UNITS DISTANCE MICRONS {units} ;",
             "DIEAREA ( 0 0 ) ( 27000 60000 ) ;", *rows,
-            f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS", "END DESIGN"]
+            f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS", *nets, "END DESIGN"]
     path.write_text("\n".join(text) + "\n")
 
 
-def run(path):
-    result = subprocess.run([sys.executable, str(SCRIPT), "--def", str(path)], capture_output=True, text=True)
+def run(path, *options):
+    result = subprocess.run([sys.executable, str(SCRIPT), "--def", str(path), *options],
+                            capture_output=True, text=True)
     print(result.stdout, result.stderr)
     return result.returncode, result.stdout
 
@@ -40,36 +48,78 @@ def grid():
     return [(x, y) for x in (6.0, 19.0) for y in (7.0, 22.0, 37.0, 52.0)]
 
 
+def share_line(output):
+    return next(line for line in output.splitlines() if "of routed cells" in line)
+
+
 def test_full_grid_passes(tmp_path):
     path = tmp_path / "good.def"
-    write_def(path, grid(), 100)
+    write_def(path, grid(), GOOD_LOGIC)
     code, output = run(path)
     assert code == 0
     assert "PASS" in output
+    assert "2.00% of" in share_line(output) and "growth 1.065" in share_line(output)
 
 
 def test_thinned_grid_fails(tmp_path):
     path = tmp_path / "thinned.def"
-    write_def(path, grid()[:-2], 100)
+    write_def(path, grid()[:-2], GOOD_LOGIC)
     code, output = run(path)
     assert code == 1
     assert "farthest point" in output and "FAIL" in output
 
 
-def test_low_area_share_fails(tmp_path):
-    path = tmp_path / "dense.def"
-    write_def(path, grid(), 20000)
+def test_too_few_spares_fail(tmp_path):
+    path = tmp_path / "sparse.def"
+    write_def(path, grid(), 9000)
     code, output = run(path)
     assert code == 1
-    assert "of cells  FAIL" in output
+    assert share_line(output).endswith("FAIL")
+
+
+def test_too_many_spares_fail(tmp_path):
+    path = tmp_path / "crowded.def"
+    write_def(path, grid(), 7000)
+    code, output = run(path)
+    assert code == 1
+    assert share_line(output).endswith("FAIL")
+
+
+def test_routed_layout_is_not_scaled(tmp_path):
+    # The same cells that pass when placed lie above the band once they are the routed figure
+    path = tmp_path / "routed.def"
+    write_def(path, grid(), GOOD_LOGIC, routed=True)
+    code, output = run(path)
+    assert code == 1
+    assert "growth 1.000" in share_line(output) and share_line(output).endswith("FAIL")
+    code, output = run(path, "--max-share", "2.2")
+    assert code == 0
+
+
+def test_band_follows_the_options(tmp_path):
+    path = tmp_path / "good.def"
+    write_def(path, grid(), GOOD_LOGIC)
+    code, output = run(path, "--min-share", "2.05")
+    assert code == 1
+    assert share_line(output).endswith("FAIL")
+    code, output = run(path, "--max-share", "1.95")
+    assert code == 1
 
 
 def test_uncovered_area_is_located(tmp_path):
     path = tmp_path / "macro.def"
-    write_def(path, grid()[:-2], 100, macro=True)
+    write_def(path, grid()[:-2], GOOD_LOGIC, macro=True)
     code, output = run(path)
     assert code == 1
     lines = [line for line in output.splitlines() if "area 1:" in line]
     assert len(lines) == 1
     assert "in u_macro" in lines[0]
     assert "8.4 um from the nearest row" in lines[0]
+
+
+def test_layout_without_logic_fails(tmp_path):
+    path = tmp_path / "bare.def"
+    write_def(path, grid(), 0)
+    code, output = run(path)
+    assert code == 1
+    assert "FAIL, no standard cells besides spares" in output

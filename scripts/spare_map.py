@@ -1,0 +1,291 @@
+#!/usr/bin/env python3
+"""Spare cell map"""
+
+import argparse
+import os
+import re
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import scan_shift_sim  # noqa: E402
+
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_(\w+)$")
+SCAN_PINS = ("CLK", "SE", "SI")
+
+
+def log(message):
+    print(f"spare map: {message}", flush=True)
+
+
+def read_locations(path):
+    """Return the master and lower-left corner (um) of every spare in a DEF."""
+    with open(path, encoding="utf-8", errors="replace") as handle:
+        text = handle.read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not units or not section:
+        raise ValueError(f"{path} has no units or no COMPONENTS section")
+    scale = int(units.group(1))
+    spares = {}
+    for entry in section.group(1).split(";"):
+        match = re.search(r"-\s+(spare_\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
+        if match and SPARE_NAME.match(match.group(1)):
+            spares[match.group(1)] = (match.group(2), int(match.group(3)) / scale, int(match.group(4)) / scale)
+    return spares
+
+
+def load_layout(def_path, lef_dir, work, threads):
+    """Read a DEF through the scan script's netlist writer and reader."""
+    os.makedirs(work, exist_ok=True)
+    netlist_path, lefs = scan_shift_sim.def_to_verilog(def_path, lef_dir, work, threads)
+    netlist = scan_shift_sim.read_netlist(netlist_path)
+    directions = scan_shift_sim.read_pin_directions([lef for lef in lefs if lef.endswith(".lef")])
+    return netlist, scan_shift_sim.Connectivity(netlist, directions), directions
+
+
+def tie_inputs(master, directions):
+    """Input pins of a spare that must sit on its tie net."""
+    pins = [pin for pin, direction in directions[master].items() if direction == "input"]
+    if scan_shift_sim.SCAN_FLOP.match(master):
+        pins = [pin for pin in pins if pin not in SCAN_PINS]
+    return sorted(pins)
+
+
+def tie_net(name, netlist, connectivity, directions):
+    """Return the spare's tie net, or None with the reason."""
+    master, pins = netlist.cells[name]
+    if scan_shift_sim.TIE.match(master):
+        net = connectivity.pin_net(name, "L") or connectivity.pin_net(name, "H")
+        return (net, None) if net else (None, "its output is unconnected")
+    nets = set()
+    for pin in tie_inputs(master, directions):
+        net = connectivity.pin_net(name, pin)
+        if net is None:
+            return None, f"pin {pin} is unconnected"
+        nets.add(net)
+    if len(nets) != 1:
+        return None, f"its inputs are on {len(nets)} nets ({', '.join(sorted(nets))})"
+    net = nets.pop()
+    driver = connectivity.driver.get(net)
+    if driver is None or driver[0] != "cell" or not scan_shift_sim.TIE.match(connectivity.master(driver[1])) \
+            or not SPARE_NAME.match(driver[1]):
+        return None, f"its net {net} is not driven by a spare tie cell"
+    return net, None
+
+
+def clock_leaf(name, connectivity):
+    """Return the clock net of a spare flop, its driver and the fault found, if any."""
+    net = connectivity.pin_net(name, "CLK")
+    if net is None:
+        return None, None, "its clock pin is unconnected"
+    driver = connectivity.driver.get(net)
+    if driver is None:
+        return net, None, f"its clock net {net} has no driver"
+    source = f"port {driver[1]}" if driver[0] == "port" else f"{driver[1]} ({connectivity.master(driver[1])})"
+    root, cells = connectivity.clock_root(net)
+    if root is None:
+        return net, source, "its clock reaches no clock port"
+    gates = [cell for cell in cells if scan_shift_sim.CLOCK_GATE.match(connectivity.master(cell))]
+    if gates:
+        return net, source, f"its clock passes the clock gate {gates[0]}"
+    return net, source, None
+
+
+def taken_spares(change_path, spares, a_ties, lef_dir, work, threads):
+    """Spares that a change took: off their tie net in a changed DEF, or listed by name."""
+    if change_path.endswith(".def"):
+        netlist, connectivity, directions = load_layout(change_path, lef_dir, work, threads)
+        taken = set()
+        for name in spares:
+            if name not in netlist.cells:
+                taken.add(name)
+                continue
+            net, _ = tie_net(name, netlist, connectivity, directions)
+            if net != a_ties[name]:
+                taken.add(name)
+        return taken, []
+    with open(change_path, encoding="utf-8") as handle:
+        names = [line.split("#")[0].strip() for line in handle]
+    names = [name for name in names if name]
+    unknown = [name for name in names if name not in spares]
+    return set(names) - set(unknown), unknown
+
+
+def csv_cell(value):
+    text = "" if value is None else str(value)
+    return '"' + text.replace('"', '""') + '"'
+
+
+def write_map(path, rows, counts, source, def_path, changes):
+    lines = [f".. Generated by scripts/spare_map.py from {os.path.basename(def_path)} of {source}; do not edit.", ""]
+
+    # Counts by type
+    columns = ["Type", "Spares", "In clusters", "In extra groups"] + [f"Taken by {name}" for name, _ in changes]
+    lines += [".. list-table:: Spare cells by type", "   :header-rows: 1", ""]
+    lines.append("   * - " + "\n     - ".join(columns))
+    for master in sorted(counts):
+        entry = counts[master]
+        values = [f"``{master}``", entry["all"], entry["cluster"], entry["group"]]
+        values += [entry.get(name, 0) for name, _ in changes]
+        lines.append("   * - " + "\n     - ".join(str(value) for value in values))
+    totals = ["Total"] + [sum(entry[key] for entry in counts.values()) for key in ("all", "cluster", "group")]
+    totals += [sum(entry.get(name, 0) for entry in counts.values()) for name, _ in changes]
+    lines.append("   * - " + "\n     - ".join(str(value) for value in totals))
+    lines.append("")
+
+    # Where the groups of extra gates stand
+    groups = sorted({row["cluster"] for row in rows if row["group"]})
+    if groups:
+        lines += [".. list-table:: Groups of extra gates", "   :header-rows: 1", "",
+                  "   * - Group\n     - Centre X (um)\n     - Centre Y (um)\n     - Gates besides the tie cell"]
+        for group in groups:
+            members = [row for row in rows if row["cluster"] == group]
+            x = sum(row["x"] for row in members) / len(members)
+            y = sum(row["y"] for row in members) / len(members)
+            gates = sum(1 for row in members if not scan_shift_sim.TIE.match(row["master"]))
+            lines.append(f"   * - {group}\n     - {x:.1f}\n     - {y:.1f}\n     - {gates}")
+        lines.append("")
+
+    # Every spare, by cluster and position
+    lines += ["Positions on a scan chain count from ``scan_in``, so position 1 is the flop that ``scan_in``",
+              "drives.", ""]
+    header = ["Cluster", "Instance", "Type", "X (um)", "Y (um)", "Tie net", "Clock net", "Clock driver",
+              "Chain", "Position"]
+    if changes:
+        header.append("Change")
+    lines += [".. csv-table:: Spare cells by cluster", "   :header: " + ", ".join(csv_cell(item) for item in header),
+              "   :widths: auto", ""]
+    for row in rows:
+        values = [row["cluster"], row["name"], row["master"], f"{row['x']:.3f}", f"{row['y']:.3f}", row["tie"],
+                  row["clock_net"], row["clock_driver"], row["chain"], row["position"]]
+        if changes:
+            values.append(row["change"])
+        lines.append("   " + ", ".join(csv_cell(value) for value in values))
+    with open(path, "w", encoding="utf-8") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the spare cell map of a routed layout.")
+    parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the A stepping")
+    parser.add_argument("--source", required=True, help="run and commit of the layout, quoted in the map's header")
+    parser.add_argument("--out", required=True, help="reStructuredText file to write")
+    parser.add_argument("--change", action="append", default=[], metavar="NAME=PATH",
+                        help="spares that a change took, from its DEF or a list of instances; repeat in order")
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                           "platforms", "asap7", "lef"))
+    parser.add_argument("--work", default="build/spare_map")
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+
+    start = time.time()
+    faults = []
+    changes = []
+    for item in args.change:
+        name, _, path = item.partition("=")
+        if not name or not path:
+            log(f"FAIL, --change {item} is not NAME=PATH")
+            return 1
+        changes.append((name, path))
+
+    # Read the layout, its spares and their scan chains
+    try:
+        log(f"reading {args.def_path}")
+        spares = read_locations(args.def_path)
+        netlist, connectivity, directions = load_layout(args.def_path, args.lef_dir, os.path.join(args.work, "a"),
+                                                        args.threads)
+    except (OSError, ValueError, RuntimeError) as error:
+        log(f"FAIL, {error}")
+        return 1
+    if not spares:
+        log("FAIL, the layout holds no spare cells")
+        return 1
+    missing = sorted(name for name in spares if name not in netlist.cells)
+    for name in missing:
+        faults.append(f"{name} is placed but not in the netlist")
+    log(f"{len(spares)} spare cells among {len(netlist.cells)} cells")
+    chains, chain_faults, _, _ = scan_shift_sim.trace_chains(netlist, connectivity)
+    broken = {int(fault.split(":")[0].split()[1]) for fault in chain_faults if fault.startswith("chain ")}
+    log(f"{len(chains)} scan chains traced, {len(broken)} of them broken")
+    place = {}
+    for chain in chains:
+        for position, name in enumerate(chain["flops"], start=1):
+            place[name] = (chain["index"], position)
+
+    # Check each spare's tie net, and each spare flop's clock leaf and chain
+    rows = []
+    a_ties = {}
+    for name in sorted(spares, key=lambda item: tuple(int(part) for part in SPARE_NAME.match(item).groups()[:2])):
+        if name in missing:
+            continue
+        master, x, y = spares[name]
+        cluster = int(SPARE_NAME.match(name).group(1))
+        net, reason = tie_net(name, netlist, connectivity, directions)
+        if reason:
+            faults.append(f"{name} is off its tie net: {reason}")
+        a_ties[name] = net
+        row = {"cluster": cluster, "name": name, "master": master, "x": x, "y": y, "tie": net,
+               "clock_net": None, "clock_driver": None, "chain": None, "position": None, "change": None}
+        if scan_shift_sim.SCAN_FLOP.match(master):
+            row["clock_net"], row["clock_driver"], reason = clock_leaf(name, connectivity)
+            if reason:
+                faults.append(f"{name}: {reason}")
+            if name not in place:
+                faults.append(f"{name} is on no scan chain")
+            elif place[name][0] in broken:
+                faults.append(f"{name} is on chain {place[name][0]}, which is broken")
+            else:
+                row["chain"], row["position"] = place[name]
+        rows.append(row)
+
+    # Mark the spares that each change took, the earlier change first
+    for change, path in changes:
+        try:
+            log(f"reading change {change} from {path}")
+            taken, unknown = taken_spares(path, spares, a_ties, args.lef_dir,
+                                          os.path.join(args.work, re.sub(r"\W", "_", change)), args.threads)
+        except (OSError, ValueError, RuntimeError) as error:
+            log(f"FAIL, change {change}: {error}")
+            return 1
+        for name in unknown:
+            faults.append(f"change {change} lists {name}, which is no spare of the layout")
+        fresh = 0
+        for row in rows:
+            if row["name"] in taken and row["change"] is None:
+                row["change"] = change
+                fresh += 1
+        log(f"change {change} took {fresh} spares")
+        if fresh == 0:
+            faults.append(f"change {change} took no spare")
+
+    for fault in faults[:20]:
+        log(f"FAIL, {fault}")
+    if len(faults) > 20:
+        log(f"FAIL, {len(faults) - 20} more faults")
+    if faults:
+        log(f"no map written, {len(faults)} faults")
+        return 1
+
+    # Count by type and write the map
+    # A cluster without a spare flop is a group of extra gates
+    with_flops = {row["cluster"] for row in rows if scan_shift_sim.SCAN_FLOP.match(row["master"])}
+    groups = {row["cluster"] for row in rows} - with_flops
+    counts = {}
+    for row in rows:
+        row["group"] = row["cluster"] in groups
+        entry = counts.setdefault(row["master"], {"all": 0, "cluster": 0, "group": 0})
+        entry["all"] += 1
+        entry["group" if row["group"] else "cluster"] += 1
+        if row["change"]:
+            entry[row["change"]] = entry.get(row["change"], 0) + 1
+    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+    write_map(args.out, rows, counts, args.source, args.def_path, changes)
+    flops = sum(1 for row in rows if row["chain"] is not None)
+    log(f"{len(rows)} spares in {len({row['cluster'] for row in rows})} clusters and groups, {flops} flops on chains")
+    log(f"map written to {args.out} in {time.time() - start:.1f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
