@@ -228,115 +228,89 @@ stitched, so that every spare scan flop joins a chain. A cluster holds a low
 tie cell and one each of ``INVx1``, ``BUFx2``, ``NAND2xp5``, ``NOR2xp33``,
 ``AND2x2``, ``OR2x2``, ``XOR2xp5``, ``AOI21xp5``, ``OAI21xp5``, ``AO22x1`` and
 ``SDFHx1``, all of the L flavour. ``AO22x1`` with the cluster's inverter forms
-the multiplexer. Clusters are aimed at these points, in this order:
+the multiplexer. Each cell of a cluster goes on the free site nearest the
+cluster's point, widest cell first, and is fixed (FIRM) there, so that
+legalization and the later steps keep the coverage that was measured when it
+was placed. A spare cell lies either wholly inside the array region, and is
+then a member of it, or wholly outside.
 
-.. list-table::
-   :header-rows: 1
+Clusters first go on a staggered grid. A square grid reaches r times the
+square root of 2 from its sites, 28.3 um for the specification's 20 um. The
+earlier 26 um pitch reached 18.38 um, and the remaining 1.62 um took up
+legalization and the spread of a cluster's own cells. The staggered grid keeps
+that radius. Its sites stand 1.732 x 18.38 = 31.84 um apart along a row and
+its rows 1.5 x 18.38 = 27.58 um apart, every other row shifted by half a
+spacing. The outer rows stand a third of the row pitch inside the core, so the
+core edges stay within the radius. Spread evenly over the present core this
+gives 7 rows 27.01 um apart with sites 29.99 um apart, 66 sites against the 77
+of the square grid. A site on a macro or its keep-out is not dropped. Its
+cluster goes to the nearest free row spot, usually against the keep-out.
 
-   * - Points
-     - Rule
-     - Clusters on the present netlist
-   * - Grid
-     - 11 columns by 7 rows over the core (24.5 by 25.7 um, from a 26 um
-       pitch), less the points on a macro or its keep-out
-     - 45
-   * - Macro edges
-     - the midpoint of every macro edge over 40 um that faces free core
-     - 20
-   * - Channels
-     - a column at 13 um steps down every channel under 28 um between two
-       macros
-     - 38
-   * - Coverage
-     - the point farthest from every cluster, one at a time, until all points
-       are within reach
-     - 72
+Clusters are then added one at a time for the point farthest from every
+cluster. The script measures a 0.5 um grid over the core and takes, for each
+point, the farthest cell of the nearest cluster, and adds clusters until every
+point is within 19.64 um, the specification's 20 um less half the grid's
+diagonal. Each added cluster is aimed at the middle of the uncovered points
+within half the reach, or at the point itself where the cluster would
+otherwise miss it. Last, every cluster whose points all lie within reach of
+another cluster is removed, the clusters that cover fewest points first.
 
-Each cell of a cluster goes on the free site nearest the cluster's point,
-widest cell first. A cluster aimed at a point in a macro therefore lands on the
-nearest row, against the keep-out. The cells are fixed (FIRM) where they land,
-so that legalization and the later steps keep the coverage that was measured
-when they were placed. A spare cell lies either wholly inside the array region,
-and is then a member of it, or wholly outside.
+The spares take 2% of the routed layout's standard-cell area, not counting
+spares, taps and fill. The clock tree, repair and hold buffers come after
+placement and added 6.5% to the cells of run a7, so the script aims at 2% of
+1.065 times the cell area after global placement. Coverage needs less area
+than that. Groups of extra gates make up the rest where the B stepping's
+changes land: at the cells on ``u_elim.step_enable`` and
+``u_elim.unpivoted_syndrome_zero``, at the cells on
+``u_assemble.fallback_used``, and at the flops of the ``STATUS`` register. A
+group holds a low tie cell and four each of ``NAND2xp5``, ``NOR2xp33``,
+``INVx1``, ``AOI21xp5``, ``OAI21xp5`` and ``BUFx2``. The groups are spread on
+a spiral about 5 um apart around the cell nearest the others of each place.
 
-For the coverage points, the script measures a 0.5 um grid over the core and
-takes, for each point, the farthest cell of the nearest cluster. It adds
-clusters until every point is within 19.64 um, the specification's 20 um less
-half the grid's diagonal, so that the points between grid points are covered
-too. Where the rows keep a point farther than that, the cluster at the nearest
-row is all that can be done, and the placement log says how far the worst point
-remains.
-
-The area share comes out above 2% on its own, because the coverage needs more
-clusters than the area does. Where the clusters fall short of 2%, as they would
-on a larger netlist, every cluster gets extra gates (``NAND2xp5``,
-``NOR2xp33``, ``INVx1``, ``AOI21xp5``, ``OAI21xp5`` and ``BUFx2``, in turn)
-until the spares reach 2%.
-
-You check a placed run with::
+You check a placed or routed run with::
 
     python3 scripts/spare_coverage.py --def build/flow/RUN/placed.def
 
 It prints the farthest point for each type and the area share, and exits with
-1 when a point lies beyond 20 um of some type or the share is under 2%. Each
-uncovered area is then listed with its bounds, the macros that it lies in, its
-worst point and that point's distance from the nearest row. Points are taken
-on a 1 um grid from the core's lower-left corner (``--step`` sets it), in die
-coordinates.
+1 when a point lies beyond 20 um of some type or the share of routed cells
+lies outside 1.9% to 2.1% (``--min-share``, ``--max-share``). On a DEF
+without routing the share is taken of 1.065 times the placed cell area
+(``--growth`` sets the factor). Each uncovered area is then listed with its
+bounds, the macros that it lies in, its worst point and that point's distance
+from the nearest row. Points are taken on a 1 um grid from the core's
+lower-left corner (``--step`` sets it), in die coordinates.
 
-Run ``sc6`` on the present netlist gives:
+Run a8 places 114 clusters (38 on the grid, 20 moved off macros, 56 for
+coverage, 12 pruned) and 25 groups of extra gates (9 at the elimination
+array, 8 at the output stage, 8 at the ``STATUS`` flops), 178.6 um2 in all.
+That is 2.13% of the cells at placement and 1.99% of the 8,958.8 um2 of
+routed cells. Run a7 had 175 clusters for 214.3 um2, 2.39% of its routed
+cells. The farthest points on the routed layout are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Type
+   * - Types
+     - Cells
      - Farthest point (um)
-     - Distance
-   * - ``INVx1``
-     - 70.2, 162.2
-     - 19.4 um
-   * - ``BUFx2``
-     - 70.2, 162.2
-     - 19.2 um
-   * - ``NAND2xp5``
-     - 250.2, 28.2
-     - 19.2 um
-   * - ``NOR2xp33``
-     - 70.2, 162.2
-     - 19.3 um
-   * - ``AND2x2``
-     - 70.2, 162.2
-     - 19.2 um
-   * - ``OR2x2``
-     - 250.2, 28.2
-     - 19.1 um
-   * - ``XOR2xp5``
-     - 70.2, 162.2
-     - 19.2 um
-   * - ``AOI21xp5``
-     - 250.2, 28.2
-     - 19.2 um
-   * - ``OAI21xp5``
-     - 70.2, 162.2
-     - 19.3 um
-   * - ``AO22x1``
-     - 250.2, 28.2
-     - 19.2 um
+   * - ``INVx1``, ``NOR2xp33``
+     - 214 each
+     - 19.3
+   * - ``BUFx2``, ``NAND2xp5``, ``AOI21xp5``, ``OAI21xp5``
+     - 214 each
+     - 19.2
+   * - ``AND2x2``, ``OR2x2``, ``XOR2xp5``, ``AO22x1``
+     - 114 each
+     - 19.2
    * - ``SDFHx1``
-     - 70.2, 162.2
-     - 19.6 um
+     - 114
+     - 19.6
 
-The 175 clusters take 214.3 um2, 2.55% of the 8,395.9 um2 of other cells, and
-the check passes at a 0.25 um step as well. The tightest points lie on the
-centre lines of the six ``fakeram7_64x256`` macros (33.25 um wide), 18.6 um
-from the rows on either side. A spare scan flop, 1.35 um wide beside the tap at
-the row end, can come no nearer than 19.4 um to such a point, so the long edges
-of these macros need a spare scan flop every 6 um of their height. Of the 72
-coverage clusters, 40 stand beside the row-form macros and 21 beside the
-correction macros. With
-the correction macros flush with the east edge (run ``sc3``), 963 points in
-their outer corners stayed beyond 20 um, 34.3 um from the nearest row, and the
-farthest lay 35.3 um from a spare scan flop.
+The tightest points lie on the centre lines of the six ``fakeram7_64x256``
+macros (33.25 um wide), 18.6 um from the rows on either side, and at the
+core's corners. The spare-cell map in doc/ lists every spare with its place,
+tie net and, for the flops, clock leaf and chain position
+(``scripts/spare_map.py`` writes it from the routed DEF).
 
 Pins
 ----

@@ -2,6 +2,7 @@
 
 # Hang the macros on the tree and regroup the scan chains by clock leaf
 set flow_dir [file dirname [info script]]
+source $flow_dir/size_gated_clocks.tcl
 source $flow_dir/hang_macro_clocks.tcl
 if {[[ord::get_db_block] findInst scan_out_buffer_0] ne "NULL"} {
   source $flow_dir/dft/scan_restitch.tcl
