@@ -62,6 +62,9 @@ routed-checks:
 	$(MAKE) flow-clock-report
 	$(MAKE) scan-check
 
-# Whole sign-off of the A stepping from the RTL to GDS, both modes, every corner
+# Whole sign-off of the A stepping from the RTL to GDS, both modes, every corner, with the
+# project's own checks of the routed layout and the reset simulations first
 signoff: route
-	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) routed-checks
+	$(MAKE) reset-sim reset-sim-netlist
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)

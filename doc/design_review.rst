@@ -67,7 +67,11 @@ Findings R1 to R12
        records clear at load, the solution is read by the row's recorded
        pivot, and assembly takes a done handshake.
      - Bench run ``array`` passes, with a pass that has nothing left after
-       its first pivot; the B patch under the full bench is not built yet
+       its first pivot. On the B RTL (``make b-rtl``) the ``stop_term`` case
+       of the ``array`` run passes, with every first beat exact against the
+       model's B latency, and all twelve runs pass (sign-off of
+       ``bodkin_dec-b``, bench only); a stale or unregistered stop register,
+       or no stop term, fails the bench
    * - R7
      - ``fallback_used`` has no load in A, so synthesis removes its storage.
      - high
@@ -156,8 +160,9 @@ as it then stood.
        each search cycle from the rows at the start of that step, so it can
        only lag, which is safe.
      - Array unit test (the register is 0 when the steps begin and never
-       falls in a pass) and bench run ``array`` pass; the B term under
-       simulation with the B patch is not built yet
+       falls in a pass) and bench run ``array`` pass. On the B RTL the
+       ``stop_term`` case passes, and a copy whose register is not cleared at
+       load fails all twelve runs
    * - S3
      - A single fault on a boundary qubit that touches one check lights that
        check alone. Growth that stops only on even clusters runs to its cap,

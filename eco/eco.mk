@@ -25,7 +25,7 @@ b-rtl:
 	done
 
 # Point the design's sources at the copy
-	sed -e 's|"rtl/|"$(B_PATH)/rtl/|' -e 's|"tb/|"$(B_PATH)/tb/|' -e 's|"model/|"$(B_PATH)/model/|' \
+	sed -e 's|"rtl/|"$(B_PATH)/rtl/|' -e 's|"tb/|"$(B_PATH)/tb/|' -e 's|"model/|"$(B_PATH)/model/|' -e 's|"tests/cases"|"$(B_PATH)/tests/cases"|' \
 	  $(ECO_ROOT)/design.json > $(B_DIR).new/design.json
 	mv $(B_DIR).new $(B_DIR)
 	@echo "b-rtl: $(B_DIR) holds the B sources, design $(B_PATH)/design.json"
