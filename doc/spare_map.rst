@@ -1,0 +1,26 @@
+Spare-cell map
+==============
+
+The A stepping carries 1,993 spare cells for metal-only changes: 114 clusters
+of one tie cell and one each of eleven types, placed for coverage, and 25
+groups of a tie cell and 24 extra gates at the places where the B stepping's
+changes land (see the floorplan guide, Spare cells). Every spare input is tied
+low through its cluster's tie net, each spare cell is fixed where it was
+placed, and every spare scan flop is clocked from a clock leaf and sits on a
+scan chain, so that a change can use it without touching the clock tree or
+the chains.
+
+The tables below list every spare of the frozen A layout with its type, place
+and tie net, and for the flops the clock net, the buffer that drives it and
+the position on its scan chain. Positions count from the chain's scan input,
+starting at 0. You regenerate the map from a routed DEF with::
+
+    python3 scripts/spare_map.py --def build/flow/main/results/asap7/bodkin_dec/base/6_final.def \
+      --source "run NAME at commit HASH" --out doc/spare_map_a.inc --work build/spare_map
+
+The script fails, and writes nothing, when a spare is off its tie net, when a
+spare flop is on no intact chain, or when a spare flop's clock does not reach
+a port or passes a clock gate. For the B stepping it takes the database after
+each change (``--change NAME=DEF``) and marks the spares that the change took.
+
+.. include:: spare_map_a.inc
