@@ -24,8 +24,8 @@ and M5.
 
 The builder balances the branches behind the 132 clock gates against the
 free branches, so each gate's clock pin sits ahead of the flops by the delay
-of the gate and its own branch (119 to 246 ps at SS in run a7, against 267 to
-335 ps at the flops).
+of the gate and its own branch (149 to 274 ps at SS in run a9, against 271 to
+342 ps at the flops).
 
 The macros' clock pins are taken off the clock nets before the tree is built.
 Left on, they get a tree of their own that the builder balances coarsely
@@ -87,8 +87,10 @@ Results
 -------
 
 The figures are from ``make flow-clock-report`` on the routed database of
-run a7, one corner at a time with the flow's parasitics, and with the SDC's
-5% derates. Sign-off's own figures for the same layout are in the README.
+run a9, the frozen A layout, one corner at a time with the flow's parasitics
+and the SDC's 5% derates. Sign-off's own figures for the same layout are a
+mean latency of 273.5 ps, 65.4 ps of skew, 32.4 ps of port-register skew and
+37.6 ps of clock slew at TT (README).
 
 .. list-table::
    :header-rows: 1
@@ -99,43 +101,70 @@ run a7, one corner at a time with the flow's parasitics, and with the SDC's
      - FF
    * - ``clk`` latency at the flops
      - under 300 ps
-     - 267 to 335 ps, mean 293
-     - 159 to 192 ps, mean 173
+     - 271 to 342 ps, mean 299
+     - 162 to 215 ps, mean 180
    * - ``clk`` skew at the flops
      - 
-     - 68 ps
-     - 34 ps
+     - 71 ps
+     - 53 ps
    * - Skew among registers on port paths
-     - 30 ps, or 5% of the period
-     - 37 ps
-     - 21 ps
+     - 30 ps, or 5% of the period (sign-off's measure)
+     - 32.4 ps (sign-off); 59 ps late spread in this report
+     - 40 ps late spread
    * - ``reg_clk`` latency and skew
      - 
-     - 96 to 100 ps, 4 ps
-     - 56 to 58 ps, 3 ps
+     - 74 to 77 ps, 3 ps
+     - 40 to 45 ps, 5 ps
    * - Macro clock lead over their registers
      - about 50 ps
-     - 24 to 82 ps
+     - 23 to 74 ps
      - 
    * - Latest capture after launch on a scan link
      - 
-     - 21.4 ps
-     - 10.6 ps
+     - 28.1 ps
+     - 14.3 ps
    * - Clock slew at the flops
      - 60 ps at TT
-     - 44 ps (41 ps at TT)
-     - 40 ps
+     - 45 ps (38 ps at TT)
+     - 
+   * - Hold buffers
+     - 
+     - 3,797
+     - 
 
-The latency target is met by the mean and missed by the latest flops at SS,
-which sit behind the clock gates of the elimination rows: the tree is
-balanced to them. The port registers lie within 37 ps at SS, over the 30 ps
-but within the 5% of the period (56 ps) that the target also allows. The taps
-are chosen from the placement's estimates, and the last round left every
-macro within 16 ps of its aim, but after routing one macro leads by 24 ps
-only.
-Repair added 4,053 hold buffers in all (2,520 in the tree stage and 1,533
-after global routing, most of the latter to reach the 15 ps hold margin),
-against 10,216 with the stock tree in run full1.
+The buffers behind the 132 clock gates are sized up to BUFx12f after the tree
+is built (``flow/size_gated_clocks.tcl``). The tree builder gives each gated
+branch BUFx4 buffers that take about 60 ps a stage, and before the change the
+flops behind the elimination rows' gates came out at up to 363 ps (run a8).
+
+The latency aim is met by the mean and missed by about half of the flops at
+SS with the late derate, the latest at 342 ps, behind the clock gates of the
+elimination rows. The gates sit on the tree's leaves, so each gated branch
+adds the gate and its own buffers to the path of a free leaf, and the builder
+then balances the free branches to the gated ones. Bringing every flop under
+300 ps would need the gates moved towards the root, one gate for a group of
+rows, which the frozen RTL does not allow. It stands because the latency
+reaches the top level only through the port budgets, which count from the
+mean arrival, and because the spread that matters for hold (skew 71 ps at
+SS, 53 ps at FF) is mended by repair with hold slack of +12.7 ps at FF
+left.
+
+The macro taps are chosen from the placement's estimates and corrected over
+three rounds, but routing and repair move the registers' arrivals after that.
+Two register files come out with less than the planned 50 ps lead:
+``u_ingest.u_syndrome_x`` leads by 23 ps and ``u_ingest.u_syndrome_z`` by
+36 ps (the other four by 38 to 44 ps). The lead serves hold at the macro's
+data inputs, and the hold buffers that repair adds there make up the
+difference: sign-off of run a9 gives +18.7 ps of hold at FF at the worst
+input of ``u_syndrome_x`` (``wdata_in[59]``) and +29.0 ps at ``u_syndrome_z``
+(``wdata_in[11]``), both above the design's worst hold of +12.7 ps, so the
+shorter lead costs hold buffers and no margin. It stands for that reason.
+
+Repair added 3,797 hold buffers in all (2,586 in the tree stage and 1,211
+after global routing), against 4,053 in run a7 and 10,216 with the stock
+tree in run full1. Hold repair keeps 100 ps of setup slack where it can
+(runs/, A layout freeze), so none of the ten worst setup paths at SS carries
+a hold cell.
 
 Checks after routing
 --------------------

@@ -142,10 +142,51 @@ run decided.
      - 0 (sampled windows), 0 router violations
      - as a3, 48.7% routed
      - A-stepping sign-off
+   * - hold1
+     - c2a8549
+     - GDS, sign-off slack and electrical
+     - +108.8 (sign-off, SS)
+     - 0
+     - +10.1 ps at FF (sign-off), 4,077 buffers
+     - 125 tracks on 114 edges, none short
+     - not run
+     - as a7
+     - A layout freeze
+   * - a8
+     - 38e0096
+     - GDS, whole sign-off, all but the record passed
+     - +126.4 (sign-off, SS)
+     - 0
+     - +10.2 ps at FF (sign-off), 3,983 buffers
+     - not recorded
+     - 0 (sampled windows), 0 router violations
+     - 9,137.4 um2 of cells
+     - A layout freeze
+   * - lat1
+     - 1bdc6ce
+     - GDS, sign-off slack, electrical and clocks
+     - +75.8 (sign-off, SS)
+     - 0
+     - +12.7 ps at FF (sign-off), 3,797 buffers
+     - 96 tracks on 88 edges, none short
+     - not run
+     - as a9
+     - A layout freeze
+   * - a9
+     - 8c85845 (A layout frozen)
+     - GDS, whole sign-off from a fresh clone, SIGNOFF PASS
+     - +75.8 (sign-off, SS)
+     - 0
+     - +12.7 ps at FF (sign-off), 3,797 buffers
+     - 96 tracks on 88 edges, none short
+     - 0 (sampled windows), 0 router violations
+     - 9,117.1 um2 of cells, 48.5% routed
+     - A layout freeze
 
 In the overflow column, "none short" means that every grid edge over the
 router's derated capacity still had free tracks. The clock tree trials are in
-Clock tree design, and runs a5 to a7 in A-stepping sign-off.
+Clock tree design, runs a5 to a7 in A-stepping sign-off, and runs hold1,
+a8, lat1 and a9 in A layout freeze.
 
 The sign-off command's function checks are recorded in Function checks, the
 choice of ``ELIM_ROWS`` in ELIM_ROWS choice and the decoder's flag rates in

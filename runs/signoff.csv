@@ -1,16 +1,16 @@
 name,figure,value
 bodkin_dec,bench_cycles_per_basis,109
 bodkin_dec,bench_latency_cycles,207
-bodkin_dec,cell_area_um2,9186.11
+bodkin_dec,cell_area_um2,9117.12
 bodkin_dec,core_area_um2,48614.6
 bodkin_dec,die_area_um2,50577.4
 bodkin_dec,excepted_endpoints,348
 bodkin_dec,exceptions,26
-bodkin_dec,hold_slack_ns,0.009146
+bodkin_dec,hold_slack_ns,0.012723
 bodkin_dec,max_delays_ns,1.111
 bodkin_dec,period_ns,1.111
-bodkin_dec,power_mw,105.243
-bodkin_dec,setup_slack_ns,0.060274
+bodkin_dec,power_mw,105.198
+bodkin_dec,setup_slack_ns,0.075834
 bodkin_dec,synth_cells,51540
-bodkin_dec,timed_endpoints,52686
-bodkin_dec,wire_length_um,738684
+bodkin_dec,timed_endpoints,52568
+bodkin_dec,wire_length_um,732322
