@@ -28,6 +28,15 @@ $(SYNTH_NETLIST): $(RTL_SOURCES) $(MACRO_MODELS) $(TOOLS_ROOT)/flow/sdc/bodkin_d
 	SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	test -s $@
 
+# Synthesis of the B stepping's patched copy, as sign-off's reference for the B netlist
+B_SYNTH_DIR = $(TOOLS_ROOT)/build/b/synth
+.PHONY: b-synth
+b-synth:
+	@test -f $(TOOLS_ROOT)/build/b/tools/synth.tcl || { echo "b-synth: run make b-rtl first"; exit 1; }
+	mkdir -p $(B_SYNTH_DIR)
+	SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_EXE) $(TOOLS_ROOT)/build/b/tools/synth.tcl $(B_SYNTH_DIR) 2>&1 | tee $(B_SYNTH_DIR)/synth.log
+	test -s $(B_SYNTH_DIR)/bodkin_dec.v
+
 # Equivalence of a placed netlist with the RTL
 EQUIV_DIR ?= $(TOOLS_ROOT)/build/equiv
 EQUIV_DEF ?=
