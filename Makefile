@@ -7,11 +7,12 @@ include $(PROJECT_ROOT)/flow/flow.mk
 include $(PROJECT_ROOT)/flow/views.mk
 include $(PROJECT_ROOT)/flow/xor.mk
 include $(PROJECT_ROOT)/eco/eco.mk
+include $(PROJECT_ROOT)/eco/eco_flow.mk
 
 SIGNOFF_CONFIG = signoff/bodkin_dec.toml
 PLACED_DEF = $(FLOW_WORK)/placed.def
 
-.PHONY: lint bench synth place route routed-checks equiv early check signoff
+.PHONY: lint bench synth place route routed-checks equiv early check signoff signoff-a signoff-b
 
 # RTL lint, with the macro models and kit cell models as libraries
 lint:
@@ -64,7 +65,19 @@ routed-checks:
 
 # Whole sign-off of the A stepping from the RTL to GDS, both modes, every corner, with the
 # project's own checks of the routed layout and the reset simulations first
-signoff: route
+signoff: signoff-a signoff-b
+
+signoff-a: route
 	$(MAKE) routed-checks
 	$(MAKE) reset-sim reset-sim-netlist
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+
+# The B stepping: the patched sources and their synthesis, the metal-only change of the routed A
+# database, the change's own checks, and sign-off of the result
+SIGNOFF_B_CONFIG = signoff/bodkin_dec-b.toml
+signoff-b:
+	$(MAKE) b-rtl
+	$(MAKE) b-synth
+	$(MAKE) b-route
+	$(MAKE) b-checks
+	signoff run $(SIGNOFF_B_CONFIG) $(SIGNOFF_ARGS)

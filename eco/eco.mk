@@ -16,6 +16,9 @@ b-rtl:
 	mkdir -p $(B_DIR).new/tests
 	cp -r $(ECO_ROOT)/rtl $(ECO_ROOT)/tb $(ECO_ROOT)/model $(B_DIR).new/
 	cp -r $(ECO_ROOT)/tests/cases $(B_DIR).new/tests/
+	mkdir -p $(B_DIR).new/tools $(B_DIR).new/flow
+	cp $(ECO_ROOT)/tools/synth.tcl $(B_DIR).new/tools/
+	cp -r $(ECO_ROOT)/flow/sdc $(B_DIR).new/flow/
 
 # Apply the patches in order
 	cd $(B_DIR).new && for patch in $(ECO_PATCHES); do \

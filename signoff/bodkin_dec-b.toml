@@ -1,32 +1,38 @@
-# BODKIN-DEC B stepping sign-off, function checks
-include = "signoff/bodkin_dec.limits.toml"
+# BODKIN-DEC sign-off, flat block, B stepping
+include = ["signoff/bodkin_dec.limits.toml", "signoff/bodkin_dec.settings.toml"]
 name = "bodkin_dec-b"
 design = "$b_dir/design.json"
 
-# Patched copy of the sources that make b-rtl builds
+# Patched copy of the sources that make b-rtl builds, and the layout after the metal-only change
 [vars]
 b_dir = "build/b"
+b_layout = "build/flow/b/results/asap7/bodkin_dec/base"
 
-# Kit macros, with the project's behavioural models
-[[macro]]
-name = "fakeram7_64x256"
-model = ["$b_dir/rtl/macros/fakeram7_64x256.sv"]
+[files]
+synth = "$b_dir/synth/bodkin_dec.v"
+def = "$b_layout/6_final.def"
+gds = "$b_layout/6_final.gds"
 
-[[macro]]
-name = "fakeram_256x64"
-model = ["$b_dir/rtl/macros/fakeram_256x64.sv"]
+# A metal-only respin of the frozen A layout
+[frozen]
+start = "build/flow/main/results/asap7/bodkin_dec/base/6_final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1"]
+reason = "the B stepping changes metal above M1 only, with spare cells that the A layout already holds"
 
-[[macro]]
-name = "fakeram7_256x32"
-model = ["$b_dir/rtl/macros/fakeram7_256x32.sv"]
+# No cell is added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
 
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["$b_dir/rtl/macros/fakeregfile_64x64.sv"]
+[[goal]]
+figure = "cells_removed"
+max = 0
 
-# Scan is stitched after placement
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and stitched by location after global placement"
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
