@@ -23,4 +23,17 @@ spare flop is on no intact chain, or when a spare flop's clock does not reach
 a port or passes a clock gate. For the B stepping it takes the database after
 each change (``--change NAME=DEF``) and marks the spares that the change took.
 
+A stepping
+----------
+
 .. include:: spare_map_a.inc
+
+B stepping
+----------
+
+The B stepping's metal-only change (``make b-route``) takes 1 spare gate for
+the stop term and 7 for the fallback flag, a spare scan flop among them. The
+map below is the A map with the spares that each change took marked in its
+last column. The tie net of a taken spare is the one that held it in A.
+
+.. include:: spare_map_b.inc

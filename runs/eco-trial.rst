@@ -115,8 +115,10 @@ they reconnect, and each new via's M1 lies within its pin, so reconnecting a
 spare input or splitting a hook net changes nothing on M1 or below, and A's
 routing needed no change for it. The merged GDS of each change, made by the
 flow's own merge, matches the GDS before it on every layer through M1 (V0,
-M1, the local interconnect, gate, fin, active, wells and implants), by
-``scripts/check_lower_layers.py``; only M2 to M7 and V1 to V6 differ.
+M1, the local interconnect, gate, fin, active, wells and implants), by a
+layer-by-layer comparison of the two GDS files; only M2 to M7 and V1 to V6
+differ. ``make b-checks`` now makes that comparison with the layout XOR
+(``scripts/layout_xor.py``) for each change and for B against A.
 
 Timing
 ------
