@@ -1,6 +1,6 @@
 #!/bin/bash
 # Reset simulation in poppy
-# Options: --rtl DIR, --netlist FILE (with the kit's cell models), --out DIR
+# Options: --rtl DIR, --netlist FILE (with the kit's cell models), --stitched, --out DIR
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -8,6 +8,7 @@ rtl=${RTL_DIR:-$root/rtl}
 netlist=${RESET_NETLIST:-}
 out=${RESET_DIR:-$root/build/reset_sim}
 sim=${SIM_EXE:-$(command -v poppy)}
+stitched=0
 
 # Read the options
 while [ $# -gt 0 ]; do
@@ -15,6 +16,7 @@ while [ $# -gt 0 ]; do
     --rtl) rtl=$2; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
+    --stitched) stitched=1; shift ;;
     *) echo "unknown option: $1"; echo "RESET FAIL: bad command line"; exit 1 ;;
   esac
 done
@@ -52,6 +54,9 @@ if [ -n "$netlist" ]; then
     echo "$root/tb/reset_tb.sv"
   } > "$files"
   options+=(-nospecify)
+  if [ "$stitched" = 1 ]; then
+    options+=(-D STITCHED_SCAN)
+  fi
   echo "netlist $netlist with the cell models in $cells/stdcell"
 else
   ls "$rtl"/macros/*.sv "$rtl"/*.sv "$root"/tb/cells/asap7_cells.sv "$root"/tb/reset_tb.sv > "$files" || {

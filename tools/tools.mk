@@ -111,3 +111,11 @@ reset-sim:
 
 reset-sim-netlist: $(SYNTH_NETLIST)
 	SIM_EXE=$(SIM_EXE) bash $(TOOLS_DIR)/reset_sim.sh --netlist $(SYNTH_NETLIST) --out $(TOOLS_ROOT)/build/reset_sim_netlist
+
+# The same on a routed netlist of the hand-off views, whose scan chains are stitched
+RESET_ROUTED_NETLIST ?= $(TOOLS_ROOT)/build/views/a/bodkin_dec.v
+RESET_ROUTED_DIR ?= $(TOOLS_ROOT)/build/reset_sim_routed
+.PHONY: reset-sim-routed
+reset-sim-routed:
+	@test -s $(RESET_ROUTED_NETLIST) || { echo "reset-sim-routed: no netlist at $(RESET_ROUTED_NETLIST) (make views)"; exit 1; }
+	SIM_EXE=$(SIM_EXE) bash $(TOOLS_DIR)/reset_sim.sh --netlist $(RESET_ROUTED_NETLIST) --stitched --out $(RESET_ROUTED_DIR)
