@@ -70,6 +70,8 @@ signoff: signoff-a signoff-b
 signoff-a: route
 	$(MAKE) routed-checks
 	$(MAKE) reset-sim reset-sim-netlist
+	$(MAKE) views views-check
+	$(MAKE) reset-sim-routed
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # The B stepping: the patched sources and their synthesis, the metal-only change of the routed A
@@ -80,4 +82,8 @@ signoff-b:
 	$(MAKE) b-synth
 	$(MAKE) b-route
 	$(MAKE) b-checks
+	python3 scripts/check_slvt_share.py --def $(ECO_OUT)/6_final.def
+	$(MAKE) views views-check VIEWS_REV=b VIEWS_RESULTS=$(ECO_OUT)
+	$(MAKE) reset-sim-routed RESET_ROUTED_NETLIST=$(PROJECT_ROOT)/build/views/b/bodkin_dec.v \
+	  RESET_ROUTED_DIR=$(PROJECT_ROOT)/build/reset_sim_routed_b
 	signoff run $(SIGNOFF_B_CONFIG) $(SIGNOFF_ARGS)

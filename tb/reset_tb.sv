@@ -113,7 +113,9 @@ module reset_tb;
 
   // Sample the clk outputs half a cycle after each rising edge
   // pf_data, pf_patch, pf_basis and pf_flag are loaded only with a beat and
-  // have no reset, so they stay unknown here and are not checked.
+  // have no reset, so they stay unknown here and are not checked. Once the
+  // chains are stitched, scan_out is the QN of each chain's last flop, which
+  // has no reset, so a routed netlist is run without the scan_out check.
   int core_cycle = 0;
 
   always @(negedge clk) begin
@@ -122,7 +124,9 @@ module reset_tb;
       expect_bit("rd_ready", rd_ready, 1'b0, "clk", core_cycle);
       expect_bit("pf_valid", pf_valid, 1'b0, "clk", core_cycle);
       expect_known("pf_last", pf_last, "clk", core_cycle);
+`ifndef STITCHED_SCAN
       expect_word("scan_out", {16'd0, scan_out}, 32'd0, "clk", core_cycle);
+`endif
     end
   end
 
