@@ -57,7 +57,7 @@ You build the A stepping's views from the final layout in
 The B stepping is built the same way from its own final results folder,
 which must hold ``6_final.odb``, ``6_final.def`` and ``6_final.gds``::
 
-    make views VIEWS_REV=b VIEWS_RESULTS=build/flow/RUN/results/asap7/bodkin_dec/base
+    make views VIEWS_REV=b VIEWS_RESULTS=build/flow/b/results/asap7/bodkin_dec/base
 
 The router runs each step in a session of its own on two threads
 (``VIEWS_THREADS``), and the whole build takes about a minute. The scripts
@@ -263,7 +263,7 @@ Macro models
 
 The 18 SRAM and register-file macros inside the block have typical views
 only. Their cells carry twice the usual derate in the block's constraints,
-and the block's timing, its power (105.2 mW in sign-off of run a7, 100.0 mW
+and the block's timing, its power (105.2 mW in sign-off of run a9, 100.0 mW
 of it in the macros at their stated powers) and its static drop (0.70%, or
 4.9 mV) are estimates. The models, the parasitics and the constraints of
 both steppings inherit this status.
@@ -271,5 +271,39 @@ both steppings inherit this status.
 B stepping latency profile
 --------------------------
 
-This section receives the latency profile of the B stepping once its layout
-is final and its views are built and checked as above.
+The B stepping has the same pins, clocks, resets, supply and views as the A
+stepping, and ``make b-route`` changes only metal above M1. What you see at
+the ports differs in two ways: ``STATUS`` bit 2 (``FALLBACK_FLAGGED``) reads
+as specified in the interface document, and a decode whose elimination pass
+settles early returns sooner. The worst case stays 232 cycles, and the
+throughput one basis per 109 cycles.
+
+On the workload (``tests/cases/workload``, 288 bases) the reference model
+gives these latencies, which the bench's runs on the B RTL match exactly for
+every first beat (the specification, Latency profile):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - A (cycles)
+     - B (cycles)
+   * - Median
+     - 95
+     - 93
+   * - 90%
+     - 151
+     - 144
+   * - 99%
+     - 192
+     - 181
+   * - Maximum
+     - 207
+     - 190
+   * - Mean
+     - 99.9
+     - 97.5
+
+Over all twelve bench runs, the largest latency is 232 cycles in A and 229 in
+B (dense run), and ``FIGURE latency_cycles`` of the workload run is 207 in A
+and 190 in B.
