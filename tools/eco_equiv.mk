@@ -11,7 +11,7 @@ ECO_EQUIV_THREADS ?= 4
 ECO_EQUIV_BUDGET_S ?= 900
 
 # Netlists after each change, from the metal-only ECO
-ECO_EQUIV_RESULTS ?= $(ECO_EQUIV_ROOT)/build/eco_b/results/asap7/bodkin_dec/base
+ECO_EQUIV_RESULTS ?= $(ECO_EQUIV_ROOT)/build/flow/b/results/asap7/bodkin_dec/base
 ECO_EQUIV_DEF_1 ?= $(ECO_EQUIV_RESULTS)/1_stop_term.def
 ECO_EQUIV_DEF_2 ?= $(ECO_EQUIV_RESULTS)/2_status_bit.def
 
