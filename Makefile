@@ -3,6 +3,7 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(PROJECT_ROOT)/tools/tools.mk
+include $(PROJECT_ROOT)/tools/eco_equiv.mk
 include $(PROJECT_ROOT)/flow/flow.mk
 include $(PROJECT_ROOT)/flow/views.mk
 include $(PROJECT_ROOT)/flow/xor.mk
@@ -81,6 +82,7 @@ signoff-b:
 	$(MAKE) b-rtl
 	$(MAKE) b-synth
 	$(MAKE) b-route
+	$(MAKE) eco-equiv
 	$(MAKE) b-checks
 	python3 scripts/check_slvt_share.py --def $(ECO_OUT)/6_final.def
 	$(MAKE) views views-check VIEWS_REV=b VIEWS_RESULTS=$(ECO_OUT)

@@ -167,10 +167,15 @@ What failed or went unchecked
 -----------------------------
 
 - Both changes fail on run a7, as described above.
-- The equivalence tool gave no answer (exit 2) for the netlist after change 1
-  against the RTL with the first patch, on a7k, also with the reset named and
-  without the synthesis hints. A gate-level run of the bench on the netlists
-  after each change (cell models, no delays) stood in: after change 1 all 12
-  runs pass with the B RTL's latencies, and after change 2 the runs that read
-  ``STATUS`` bit 2 fail exactly as the B RTL does under the A bench.
+- The equivalence tool first gave no answer (exit 2) for the netlist after
+  change 1 against the RTL with the first patch, on a7k, also with the reset
+  named and without the synthesis hints. The job took A's synthesis stages as
+  hints, which describe other logic than the patched RTL, and the new status
+  flop kept its spare name. ``make eco-equiv`` now synthesizes each patched
+  copy for its own hints and renames the flop from the net on its D pin, and
+  proves both changes (exit 0); runs/, B stepping gives its figures. A
+  gate-level run of the bench on the netlists after each change (cell models,
+  no delays) had stood in: after change 1 all 12 runs pass with the B RTL's
+  latencies, and after change 2 the runs that read ``STATUS`` bit 2 fail
+  exactly as the B RTL does under the A bench.
 - No full-chip DRC or sign-off ran on the trial databases.
