@@ -38,8 +38,12 @@ set event [eco_new_net u_assemble.flagged_fallback_delivered]
 eco_gate AND2x2 [list A $flagged_release B $fallback_used] $event
 
 # Hold the bit unless a STATUS write has bit 2 set
+# The clear comes from the write logic, far from the flop, so a spare buffer beside its gate
+# drives the long wire. Driven by the NOR2 alone, it reached 783 ps of slew at SS.
+set clear_source [eco_new_net u_regs.fallback_flagged_clear_source]
+set clear_gate [eco_gate NOR2xp33 [list A $status_write_inverted B $data_inverted] $clear_source]
 set clear [eco_new_net u_regs.fallback_flagged_clear]
-eco_gate NOR2xp33 [list A $status_write_inverted B $data_inverted] $clear
+eco_gate BUFx2 [list A $clear_source] $clear [eco_inst_centre $clear_gate]
 set hold [eco_new_net u_regs.fallback_flagged_hold]
 eco_gate NOR2xp33 [list A $bit_inverted B $clear] $hold $beside
 
@@ -50,7 +54,11 @@ eco_gate AO22x1 [list A1 $reset_copy A2 $event B1 $reset_copy B2 $hold] $next $b
 eco_connect [$flop findITerm D] $next
 
 # Read the bit through the reserved net in place of its tie
-eco_connect $tie ""
+# The tie keeps a net of its own, so that it stays in the netlist as it is in the layout. That
+# net holds the tie alone and has nothing to route.
+set tie_net [eco_new_net u_regs.status_reserved_tie]
+eco_connect $tie $tie_net
+set eco_touched [lsearch -all -inline -not -exact $eco_touched $tie_net]
 eco_gate INVx1 [list A $bit_inverted] $reserved $beside
 
 eco_finish

@@ -18,7 +18,18 @@ gds = "$b_layout/6_final.gds"
 start = "build/flow/main/results/asap7/bodkin_dec/base/6_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1"]
-reason = "the B stepping changes metal above M1 only, with spare cells that the A layout already holds"
+except = [
+  "u_elim.step_enable", "u_elim.step_request", "_011762_", "spare_30_tie",
+  "u_assemble.flagged_release", "u_assemble.flagged_fallback_delivered", "u_assemble.fallback_used",
+  "u_regs.fallback_flagged_clear_source", "u_regs.fallback_flagged_clear", "u_regs.fallback_flagged_hold",
+  "u_regs.fallback_flagged_next",
+  "u_regs.status_reserved_bit", "spare_22_11_SDFHx1_scan_qn", "_001218_", "_011447_", "_011451_",
+  "_051740_", "net7800", "spare_10_tie", "spare_19_tie", "spare_22_tie", "spare_115_tie",
+]
+reason = """the B stepping changes metal above M1 only, with spare cells that the A layout already holds. \
+The nets that the two changes reconnect (listed under except, as make b-route prints them) reach \
+their spare and hook pins through new VIA12 cuts, whose M1 enclosures lie within the cells' M1 \
+pins; the layout XOR of make b-checks shows M1 and every layer below it unchanged."""
 
 # No cell is added, removed, moved or resized
 [[goal]]
