@@ -288,8 +288,15 @@ byte for byte the one in the project's checkout. The record's figures are in
      - 0, 0
 
 The DRC deck samples 107 of the die's 532 windows a draw. Besides the whole
-run's draw, draws with ``--seed`` 2 and 3 were run on the frozen layout (see
-the README's table for their outcome).
+run's draw, draws with ``--seed`` 2 and 3 ran on the frozen layout
+(``signoff run signoff/bodkin_dec.toml --only drc --seed N``, about 17
+minutes each on 4 threads), and both passed::
+
+    PASS  drc          3 of 3 items passed, 1034 s
+            note: the deck ran on 107 of the die's 532 windows; --seed draws others
+
+That is three draws of 107 windows. They may overlap, so at most 321 of the
+532 windows have been checked, and the whole die has not.
 
 Not checked
 -----------

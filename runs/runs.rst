@@ -182,11 +182,32 @@ run decided.
      - 0 (sampled windows), 0 router violations
      - 9,117.1 um2 of cells, 48.5% routed
      - A layout freeze
+   * - b1
+     - 2e836d9 (B stepping)
+     - metal-only ECO of a9 to GDS, whole sign-off, FAIL (frozen, electrical, goals)
+     - +76.2 (sign-off, SS)
+     - 0
+     - +12.8 ps at FF (sign-off)
+     - none (ECO route of 4 and 17 nets)
+     - 0 (sampled windows), 0 router violations
+     - as a9
+     - B stepping
+   * - b2q
+     - 43084d3 (B stepping)
+     - metal-only ECO of a9 to GDS, sign-off of frozen, electrical, slack, structure, goals
+     - +76.2 (sign-off, SS)
+     - 0
+     - +12.8 ps at FF (sign-off)
+     - none (ECO route of 4 and 18 nets)
+     - not run
+     - as a9
+     - B stepping
 
 In the overflow column, "none short" means that every grid edge over the
 router's derated capacity still had free tracks. The clock tree trials are in
 Clock tree design, runs a5 to a7 in A-stepping sign-off, and runs hold1,
-a8, lat1 and a9 in A layout freeze.
+a8, lat1 and a9 in A layout freeze, the ECO trials in B-stepping ECO trial,
+and runs b1 and b2q in B stepping.
 
 The sign-off command's function checks are recorded in Function checks, the
 choice of ``ELIM_ROWS`` in ELIM_ROWS choice and the decoder's flag rates in
