@@ -5,8 +5,8 @@ BODKIN-DEC integration
 184.410 um, flat in ASAP7. Its signal pins lie on the west, east and south
 edges on M4 and M5, its supply is the M8 and M9 mesh, and one M7 track in
 every three is left free over the whole block for the top level's
-imaging-data spine. The figures here come from the views of run a7 (commit
-6511798), the A-stepping layout that passed sign-off.
+imaging-data spine. The figures here come from the views of run a9, the A
+layout frozen at commit 8c85845, which passed sign-off from a fresh clone.
 
 Views
 -----
@@ -99,7 +99,7 @@ without a warning, or does not match the layout. It takes under a minute.
        ``bodkin_dec``, whose extent equals the die, and equal the final
        layout's stream byte for byte.
 
-On run a7's views all 42 checks pass. ``make views-check-faults`` runs
+On run a9's views, and on the B stepping's, all 42 checks pass. ``make views-check-faults`` runs
 ``views-check`` on six faulty copies (a timing model cut in half, no stream,
 an obstruction on a reserved M7 track, the slow model delivered as the fast
 one, a net missing from the parasitics, and a cell that the design lacks in
@@ -162,9 +162,9 @@ Clocks and resets
 Both clocks enter on the south edge and reach their sinks through the
 block's own trees. The insertion below runs from the clock pin to the
 earliest and the latest sink, at zero input transition, with the block's
-on-chip variation derates. It is the models' clock tree path of run a7. The
+on-chip variation derates. It is the models' clock tree path of run a9. The
 mean arrival at the registers, which the port budgets count from, is that of
-sign-off of run a7.
+sign-off of run a9.
 
 .. list-table::
    :header-rows: 1
@@ -177,16 +177,16 @@ sign-off of run a7.
      - Mean arrival SS, TT, FF (ps)
    * - ``clk``
      - 1,111 ps (900 MHz)
-     - 190.3 to 308.3
-     - 142.0 to 224.0
-     - 114.8 to 178.2
-     - 267, 197, 159
+     - 193.7 to 315.2
+     - 148.0 to 240.6
+     - 122.2 to 200.2
+     - 274, 204, 166
    * - ``reg_clk``
      - 10 ns (100 MHz), asynchronous to ``clk``
-     - 72.9 to 80.1
-     - 55.5 to 60.5
-     - 44.9 to 49.4
-     - 89, 66, 53
+     - 52.4 to 59.1
+     - 38.3 to 44.7
+     - 30.7 to 37.0
+     - 68, 49, 39
 
 The port budgets count from the mean arrival. They are 445 ps for the ``rd_``
 ports, 555 ps for the ``pf_`` ports, 4.0 ns for the ``reg_`` ports and 444 ps
@@ -219,13 +219,13 @@ the fast arcs:
      - TT (ps)
      - FF (ps)
    * - Early
-     - 430.4
-     - 308.6
-     - 239.6
+     - 454.3
+     - 328.6
+     - 257.7
    * - Late
-     - 621.7
-     - 440.9
-     - 338.7
+     - 528.3
+     - 385.5
+     - 303.6
 
 The models are written from the functional constraints with the tree built
 and ``scan_en`` free, as the layout is timed, so the scan ports keep their
@@ -241,7 +241,7 @@ chip with the models:
   1,111 ps without a hold check, and checks of ``scan_en`` against
   ``reg_clk``, which the functional mode does not time. Constrain these pins
   at the top level as the block's constraints do.
-- The area in the models is the cell area (23,106.4 um2). The outline is in
+- The area in the models is the cell area (23,037.4 um2). The outline is in
   the abstract.
 
 Parasitics and constraints
@@ -250,7 +250,7 @@ Parasitics and constraints
 The flow extracts with one set of rules for every corner on this kit, so the
 three parasitics files hold the same resistance and capacitance. Each is
 extracted in its own corner's session and they differ only in rounding.
-Sign-off of run a7 likewise finds 130.3 pF of wire at SS, TT and FF.
+Sign-off of run a9 likewise finds 128.6 pF of wire at SS, TT and FF.
 
 The constraint files are written after the mode's constraints are read on
 the routed database with the tree marked as built. The clocks are
