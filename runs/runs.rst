@@ -202,12 +202,32 @@ run decided.
      - not run
      - as a9
      - B stepping
+   * - release A
+     - 43084d3 (release 1.0)
+     - GDS from a fresh clone, whole sign-off at --release, SIGNOFF PASS
+     - +75.8 (sign-off, SS)
+     - 0
+     - +12.7 ps at FF (sign-off), 3,797 buffers
+     - 96 tracks on 88 edges, none short
+     - 0 (sampled windows), 0 router violations
+     - as a9
+     - Release 1.0
+   * - release B
+     - 43084d3 (release 1.0)
+     - metal-only ECO of the rebuilt A to GDS, whole sign-off at --release, SIGNOFF PASS
+     - +76.2 (sign-off, SS)
+     - 0
+     - +12.8 ps at FF (sign-off)
+     - none (ECO route of 4 and 18 nets)
+     - 0 (sampled windows), 0 router violations
+     - as a9
+     - Release 1.0
 
 In the overflow column, "none short" means that every grid edge over the
 router's derated capacity still had free tracks. The clock tree trials are in
 Clock tree design, runs a5 to a7 in A-stepping sign-off, and runs hold1,
 a8, lat1 and a9 in A layout freeze, the ECO trials in B-stepping ECO trial,
-and runs b1 and b2q in B stepping.
+runs b1 and b2q in B stepping, and the release runs in Release 1.0.
 
 The sign-off command's function checks are recorded in Function checks, the
 choice of ``ELIM_ROWS`` in ELIM_ROWS choice and the decoder's flag rates in
