@@ -180,7 +180,10 @@ as it then stood.
      - The project's ``step_enable`` check passes on run a7: 45 endpoints,
        worst +450 ps at SS (Clock tree and scan, Checks after routing). Its
        tests see it fail on an endpoint at 80 ps, and the layout of run full1
-       timed at a 711 ps period fails it at 19 endpoints.
+       timed at a 711 ps period fails it at 19 endpoints. On the frozen A
+       layout (run a9) it is +504.5 ps over 46 endpoints, and on the B
+       stepping, through the spare gate of the stop term, +473.6 ps
+       (``make b-checks``, release 1.0)
 
 Changes after the first model runs
 ----------------------------------

@@ -666,6 +666,11 @@ cycles on them, 3.8 on average.
 The worst case is unchanged, because a decode that spends the whole budget
 and settles only at its last step takes every step in both steppings.
 
+The testbench on the B RTL checks the first beat of every basis that is not
+stalled against these model latencies, and all twelve runs pass
+(``FIGURE latency_cycles 190`` on the workload, 229 largest, in run b1 and at
+release 1.0).
+
 Fallback flag
 ~~~~~~~~~~~~~
 
