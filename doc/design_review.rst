@@ -267,3 +267,32 @@ held when worked through. These cases failed:
      - none
      - None: the kit's master is named ``fakeram_256x64``.
      - Floorplan queries find all 18 macros (floorplan check)
+
+After release 1.0
+-----------------
+
+Release 1.0 was read against what software needs from a respin. This case
+failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The B stepping read ``ID`` as 0xB0DC0A01, as A does, so software could
+       not tell whether ``FALLBACK_FLAGGED`` and the shorter fallback latency
+       were there, short of waiting for a flagged decode after fallback.
+     - medium
+     - ``ID`` bits 15:8 name the stepping, and B reads 0xB0DC0B01 (the
+       interface document, Registers), by a third metal-only change of four
+       spare gates on ``rdata_core[8]`` (the specification, Stepping
+       identity).
+     - The B bench's ``registers`` run and the model's stepping test check
+       0xB0DC0B01, the A bench still checks 0xB0DC0A01, and ``make eco-equiv``
+       proves the change against the patched RTL (run b3, runs/, B stepping
+       identity)

@@ -273,10 +273,17 @@ B stepping latency profile
 
 The B stepping has the same pins, clocks, resets, supply and views as the A
 stepping, and ``make b-route`` changes only metal above M1. What you see at
-the ports differs in two ways: ``STATUS`` bit 2 (``FALLBACK_FLAGGED``) reads
-as specified in the interface document, and a decode whose elimination pass
-settles early returns sooner. The worst case stays 232 cycles, and the
-throughput one basis per 109 cycles.
+the ports differs in three ways: ``ID`` reads 0xB0DC0B01 instead of
+0xB0DC0A01, ``STATUS`` bit 2 (``FALLBACK_FLAGGED``) reads as specified in the
+interface document, and a decode whose elimination pass settles early returns
+sooner. The worst case stays 232 cycles, and the throughput one basis per 109
+cycles.
+
+Software tells the steppings apart by ``ID`` bits 15:8: 0x0A is A and 0x0B is
+B. Read ``ID`` once after the register port is out of reset and before you
+rely on ``FALLBACK_FLAGGED``; in A, ``STATUS`` bit 2 always reads 0. Bits
+31:16 (0xB0DC, the block) and bits 7:0 (0x01, the revision) are the same in
+both.
 
 On the workload (``tests/cases/workload``, 288 bases) the reference model
 gives these latencies, which the bench's runs on the B RTL match exactly for

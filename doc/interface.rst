@@ -271,8 +271,9 @@ Addresses are 32-bit word addresses. Reset values apply at a core reset.
    * - 0x0000
      - ``ID``
      - RO
-     - 0xB0DC0A01
-     - block identity, A stepping
+     - 0xB0DC0A01 (A), 0xB0DC0B01 (B)
+     - block identity: bits 31:16 the block code 0xB0DC, bits 15:8 the
+       stepping (0x0A for A, 0x0B for B), bits 7:0 the revision, 0x01
    * - 0x0001
      - ``PARAM``
      - RO
@@ -314,6 +315,14 @@ Addresses are 32-bit word addresses. Reset values apply at a core reset.
      - bit 0 configuration, bits 6:4 weight table, for patch ``p`` (0 to 15)
 
 Unused bits read as zero.
+
+``ID`` tells the steppings apart. Software reads it once after reset and takes
+bits 15:8: 0x0A is the A stepping, whose ``STATUS`` bit 2 always reads 0, and
+0x0B is the B stepping, which has ``FALLBACK_FLAGGED`` and the shorter
+fallback latency of the specification's B stepping. The two values differ in
+bit 8 alone, so that the B stepping sets it with a few spare gates on A's
+layout. A later stepping takes the next code in bits 15:8, and the block code
+and revision do not change with the stepping.
 
 In the B stepping, ``STATUS.FALLBACK_FLAGGED`` is set when a patch-round is
 delivered that was flagged after its decode used the array. It is set at the

@@ -530,7 +530,8 @@ The B stepping changes the A database in metal only, with at most 30 spare
 gates for each change. The A stepping already holds the hook nets that each
 change needs, and a check in CI finds them by name in the synthesized A
 netlist. The B RTL is the A RTL with the patches in ``eco/`` applied in order,
-and ``make b-rtl`` builds that copy in ``build/b``. B makes two changes.
+and ``make b-rtl`` builds that copy in ``build/b``. B makes three changes:
+the stop term, the fallback flag and its own identity.
 
 Stop term
 ~~~~~~~~~
@@ -708,3 +709,32 @@ only when no earlier condition flagged the decode (see `Flags and the
 correction`_), the bit is set exactly by a decode that the array finds
 inconsistent. The spare flop has no reset pin, so the core reset clears it
 through gates, synchronously as every core flop is reset.
+
+Stepping identity
+~~~~~~~~~~~~~~~~~
+
+A and B both read ``ID`` as 0xB0DC0A01 until this change, so software had no
+way to tell whether ``FALLBACK_FLAGGED`` and the shorter fallback latency are
+there. B reads ``ID`` as 0xB0DC0B01: bits 15:8 name the stepping (0x0A, 0x0B),
+bits 31:16 the block and bits 7:0 the revision (the interface document,
+Registers). Of the one-bit changes that the encoding allows, this one takes
+the fewest spare gates, because bit 8 is 0 at address 0 in A, so the change
+only adds a term to one read data register, and the stepping code moves on by
+one.
+
+The read data register of bit 8, ``rdata_core[8]``, loads the read value when
+an access is done and clears when the request is withdrawn. B adds one term
+to its next state::
+
+    next = next_A OR (access_addr == 0 AND NOT lane_wait AND access_live
+                      AND NOT reset)
+
+At address 0, in the register window, with no lane or correction request
+held, an access is done exactly when it is live and the core is not in reset,
+and a live access is not withdrawn; A reads bit 8 there as 0. So the term is 1
+exactly in the cycles in which B loads a 1 where A loads a 0, and every other
+address and every other bit reads as in A. The term takes four spare gates.
+Its inputs are existing nets: the register window with no lane request
+(``access_addr[15:5]`` zero and ``lane_wait`` low), ``access_addr[3:0]``
+zero, ``access_addr[4]``, the live access and the core reset; the ECO finds
+the decode nets by the function that they compute.

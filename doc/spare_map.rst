@@ -32,8 +32,9 @@ B stepping
 ----------
 
 The B stepping's metal-only change (``make b-route``) takes 1 spare gate for
-the stop term and 8 for the fallback flag, a spare scan flop and a buffer
-among them. The
+the stop term (``stop-term``), 8 for the fallback flag (``status-bit``), a
+spare scan flop and a buffer among them, and 4 for the stepping identity
+(``block-id``). The
 map below is the A map with the spares that each change took marked in its
 last column. The tie net of a taken spare is the one that held it in A.
 

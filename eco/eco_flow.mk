@@ -9,7 +9,7 @@ ECO_WORK ?= $(ECO_FLOW_ROOT)/build/flow/b
 ECO_THREADS ?= 4
 ECO_COPY = $(ECO_WORK)/base
 ECO_OUT = $(ECO_WORK)/results/asap7/bodkin_dec/base
-ECO_CHANGES = 1_stop_term 2_status_bit
+ECO_CHANGES = 1_stop_term 2_status_bit 3_block_id
 ECO_STATES = 0_base $(ECO_CHANGES)
 ECO_MAX_GATES ?= 30
 
@@ -18,7 +18,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ECO_FLOW_ROOT)/flow/config.mk WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_THREADS) \
   ECO_THREADS=$(ECO_THREADS)
 
-.PHONY: eco-copy eco-stop-term eco-status-bit eco-changes eco-counts eco-m7 eco-scan \
+.PHONY: eco-query-test eco-copy eco-stop-term eco-status-bit eco-block-id eco-changes eco-counts eco-m7 eco-scan \
   eco-extract eco-timing eco-step-enable eco-gds eco-xor eco-final eco-trial b-route b-checks
 
 # Copy the A database, which is never written
@@ -34,7 +34,7 @@ eco-copy:
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_FLOW_DIR)/route_held.tcl RUN_LOG_NAME_STEM=0_base \
 	  ECO_SAVE_DEF=$(ECO_COPY)/6_final.def ECO_DB_OUT=$(ECO_OUT)/0_base.odb ECO_DEF_OUT=$(ECO_OUT)/0_base.def
 
-# The two changes in order, each on the database that the one before left
+# The changes in order, each on the database that the one before left
 eco-stop-term:
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_FLOW_DIR)/stop_term.tcl RUN_LOG_NAME_STEM=1_stop_term \
 	  ECO_DB_IN=$(ECO_COPY)/6_final.odb ECO_DB_OUT=$(ECO_OUT)/1_stop_term.odb ECO_DEF_OUT=$(ECO_OUT)/1_stop_term.def
@@ -46,9 +46,16 @@ eco-status-bit:
 	  ECO_DB_IN=$(ECO_STATUS_BIT_FROM) ECO_DB_OUT=$(ECO_OUT)/2_status_bit.odb ECO_DEF_OUT=$(ECO_OUT)/2_status_bit.def
 	test -s $(ECO_OUT)/2_status_bit.odb
 
+ECO_BLOCK_ID_FROM ?= $(ECO_OUT)/2_status_bit.odb
+eco-block-id:
+	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_FLOW_DIR)/block_id.tcl RUN_LOG_NAME_STEM=3_block_id \
+	  ECO_DB_IN=$(ECO_BLOCK_ID_FROM) ECO_DB_OUT=$(ECO_OUT)/3_block_id.odb ECO_DEF_OUT=$(ECO_OUT)/3_block_id.def
+	test -s $(ECO_OUT)/3_block_id.odb
+
 eco-changes:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-stop-term
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-status-bit
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-block-id
 
 # Spare gates that each change takes, and the cells that must not change
 eco-counts:
@@ -56,13 +63,15 @@ eco-counts:
 	  --after $(ECO_OUT)/1_stop_term.def --max $(ECO_MAX_GATES)
 	python3 $(ECO_FLOW_ROOT)/scripts/count_spare_gates.py --before $(ECO_OUT)/1_stop_term.def \
 	  --after $(ECO_OUT)/2_status_bit.def --max $(ECO_MAX_GATES)
+	python3 $(ECO_FLOW_ROOT)/scripts/count_spare_gates.py --before $(ECO_OUT)/2_status_bit.def \
+	  --after $(ECO_OUT)/3_block_id.def --max $(ECO_MAX_GATES)
 
 eco-m7:
 	for change in $(ECO_CHANGES); do \
 	  python3 $(ECO_FLOW_ROOT)/scripts/check_m7_reserve.py --def $(ECO_OUT)/$$change.def || exit 1; done
 
 eco-scan:
-	python3 $(ECO_FLOW_ROOT)/scripts/scan_shift_sim.py --def $(ECO_OUT)/2_status_bit.def \
+	python3 $(ECO_FLOW_ROOT)/scripts/scan_shift_sim.py --def $(ECO_OUT)/3_block_id.def \
 	  --work $(ECO_WORK)/scan --threads $(ECO_THREADS)
 
 # Parasitics of each change, extracted anew after its route, and of the A database the same way
@@ -71,12 +80,16 @@ eco-extract:
 	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_FLOW_DIR)/extract.tcl RUN_LOG_NAME_STEM=$${change}_extract \
 	    ECO_DB=$(ECO_OUT)/$$change.odb ECO_SPEF=$(ECO_OUT)/$$change.spef || exit 1; done
 
-# Setup at SS and hold at FF, with the worst path through every spare gate in use
+# Setup at SS and hold at FF, with the worst path through every spare gate in use, in the
+# functional mode (reports NAME_timing_CORNER.rpt) and in scan shift (NAME_timing_scan_shift_CORNER.rpt)
 eco-timing:
 	for change in $(ECO_STATES); do for corner in slow fast; do \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_FLOW_DIR)/timing.tcl RUN_LOG_NAME_STEM=$${change}_timing_$$corner \
-	    ECO_CORNER=$$corner ECO_DB=$(ECO_OUT)/$$change.odb \
+	    ECO_CORNER=$$corner ECO_MODE=func ECO_DB=$(ECO_OUT)/$$change.odb \
 	    ECO_SPEF=$(ECO_OUT)/$$change.spef ECO_REPORT=$(ECO_WORK)/$${change}_timing_$$corner.rpt || exit 1; \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_FLOW_DIR)/timing.tcl RUN_LOG_NAME_STEM=$${change}_timing_scan_shift_$$corner \
+	    ECO_CORNER=$$corner ECO_MODE=scan_shift ECO_DB=$(ECO_OUT)/$$change.odb \
+	    ECO_SPEF=$(ECO_OUT)/$$change.spef ECO_REPORT=$(ECO_WORK)/$${change}_timing_scan_shift_$$corner.rpt || exit 1; \
 	done; done
 
 # The step_enable reserve of the A flow's own report, on each change
@@ -102,12 +115,14 @@ eco-xor:
 	  XOR_REPORT=$(ECO_WORK)/xor_1_stop_term.txt XOR_THREADS=$(ECO_THREADS)
 	$(MAKE) -f $(ECO_FLOW_ROOT)/Makefile layout-xor XOR_A=$(ECO_OUT)/1_stop_term.gds XOR_B=$(ECO_OUT)/2_status_bit.gds \
 	  XOR_REPORT=$(ECO_WORK)/xor_2_status_bit.txt XOR_THREADS=$(ECO_THREADS)
+	$(MAKE) -f $(ECO_FLOW_ROOT)/Makefile layout-xor XOR_A=$(ECO_OUT)/2_status_bit.gds XOR_B=$(ECO_OUT)/3_block_id.gds \
+	  XOR_REPORT=$(ECO_WORK)/xor_3_block_id.txt XOR_THREADS=$(ECO_THREADS)
 	$(MAKE) -f $(ECO_FLOW_ROOT)/Makefile layout-xor XOR_A=$(ECO_COPY)/6_final.gds XOR_B=$(ECO_OUT)/6_final.gds \
 	  XOR_REPORT=$(ECO_WORK)/xor_a_b.txt XOR_THREADS=$(ECO_THREADS)
 
 # The B stepping's final views under the stock flow's names, for sign-off and the hand-off views
 eco-final:
-	for suffix in odb def gds; do cp -p $(ECO_OUT)/2_status_bit.$$suffix $(ECO_OUT)/6_final.$$suffix || exit 1; done
+	for suffix in odb def gds; do cp -p $(ECO_OUT)/3_block_id.$$suffix $(ECO_OUT)/6_final.$$suffix || exit 1; done
 	cp -p $(ECO_COPY)/6_final.sdc $(ECO_OUT)/6_final.sdc
 
 # The B stepping from the A database to its GDS, then its checks
@@ -129,3 +144,10 @@ b-checks:
 eco-trial:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) b-route
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) b-checks
+
+# The function search of change 3, on the database after change 2, with a case that must fail
+eco-query-test:
+	test -s $(ECO_OUT)/2_status_bit.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_FLOW_ROOT)/tests/eco/logic_query_test.tcl RUN_LOG_NAME_STEM=logic_query_test \
+	  ECO_DB_IN=$(ECO_OUT)/2_status_bit.odb ECO_DB_OUT=$(ECO_WORK)/logic_query_test.odb \
+	  ECO_DEF_OUT=$(ECO_WORK)/logic_query_test.def

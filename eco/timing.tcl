@@ -1,17 +1,24 @@
 # Timing of a changed database at one corner
 
-# Load one corner's views alone, so that arrivals do not mix the corners, with the functional
-# constraints of sign-off, scan_en held low. The final SDC of a run names the slow library.
+# Load one corner's views alone, so that arrivals do not mix the corners, with the constraints
+# of one mode of sign-off: functional capture with scan_en held low (func, the default), or scan
+# shift with scan_en held high (scan_shift). The final SDC of a run names the slow library.
 set corner $::env(ECO_CORNER)
+set mode [expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne "" ? $::env(ECO_MODE) : "func"}]
+set constraints [dict create func $::env(BODKIN_SDC) \
+  scan_shift [file join [file dirname $::env(BODKIN_SDC)] bodkin_dec_scan_shift.sdc]]
+if {![dict exists $constraints $mode]} {
+  error "ECO_MODE $mode is neither func nor scan_shift"
+}
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(ECO_DB)
 set ::clock_tree_built 1
 unset -nocomplain ::env(BODKIN_SCAN_EN_FREE)
-read_sdc $::env(BODKIN_SDC)
+read_sdc [dict get $constraints $mode]
 read_spef $::env(ECO_SPEF)
-puts "Loaded $::env(ECO_DB) with $::env(BODKIN_SDC) and $::env(ECO_SPEF) at the $corner corner"
+puts "Loaded $::env(ECO_DB) with [dict get $constraints $mode] and $::env(ECO_SPEF) at the $corner corner"
 set check [expr {$corner eq "slow" ? "max" : "min"}]
 set report $::env(ECO_REPORT)
 
@@ -42,10 +49,10 @@ if {[llength $gates] > 30} {
 
 # Write the design's worst slack and the worst path through each gate in use
 set out [open $report w]
-puts $out "Timing at the $corner corner ($check paths)"
+puts $out "Timing at the $corner corner ($check paths), mode $mode"
 puts $out ""
 puts $out "Database     $::env(ECO_DB)"
-puts $out "Constraints  $::env(BODKIN_SDC)"
+puts $out "Constraints  [dict get $constraints $mode]"
 puts $out "Parasitics   $::env(ECO_SPEF)"
 puts $out "Spare gates  [llength $gates]"
 puts $out ""

@@ -25,9 +25,12 @@ except = [
   "u_regs.fallback_flagged_next",
   "u_regs.status_reserved_bit", "spare_22_11_SDFHx1_scan_qn", "_001218_", "_011447_", "_011451_",
   "_051740_", "net7800", "spare_10_tie", "spare_19_tie", "spare_22_tie", "spare_115_tie",
+  "u_regs.block_id_address_low", "u_regs.block_id_address", "u_regs.block_id_load",
+  "u_regs.block_id_rdata_next_8", "_019059_", "_019361_", "_019748_", "_019755_", "net8532",
+  "spare_11_tie", "spare_108_tie",
 ]
 reason = """the B stepping changes metal above M1 only, with spare cells that the A layout already holds. \
-The nets that the two changes reconnect (listed under except, as make b-route prints them) reach \
+The nets that the three changes reconnect (listed under except, as make b-route prints them) reach \
 their spare and hook pins through new VIA12 cuts, whose M1 enclosures lie within the cells' M1 \
 pins; the layout XOR of make b-checks shows M1 and every layer below it unchanged."""
 
