@@ -14,23 +14,28 @@ ECO_EQUIV_BUDGET_S ?= 900
 ECO_EQUIV_RESULTS ?= $(ECO_EQUIV_ROOT)/build/flow/b/results/asap7/bodkin_dec/base
 ECO_EQUIV_DEF_1 ?= $(ECO_EQUIV_RESULTS)/1_stop_term.def
 ECO_EQUIV_DEF_2 ?= $(ECO_EQUIV_RESULTS)/2_status_bit.def
+ECO_EQUIV_DEF_3 ?= $(ECO_EQUIV_RESULTS)/3_block_id.def
 
 # Patches in force after each change, in order
 ECO_EQUIV_PATCHES_0 =
 ECO_EQUIV_PATCHES_1 ?= $(ECO_EQUIV_ROOT)/eco/01_stop_term.patch
 ECO_EQUIV_PATCHES_2 ?= $(ECO_EQUIV_PATCHES_1) $(ECO_EQUIV_ROOT)/eco/02_status_bit.patch
+ECO_EQUIV_PATCHES_3 ?= $(ECO_EQUIV_PATCHES_2) $(ECO_EQUIV_ROOT)/eco/03_block_id.patch
 
 # Registers that a change adds, each as the net on its spare flop's D and the RTL register
 ECO_EQUIV_REGISTERS_1 ?=
 ECO_EQUIV_REGISTERS_2 ?= u_regs.fallback_flagged_next u_regs.fallback_flagged
+ECO_EQUIV_REGISTERS_3 ?= $(ECO_EQUIV_REGISTERS_2)
 
-.PHONY: eco-equiv eco-equiv-1 eco-equiv-2 eco-equiv-bad
+.PHONY: eco-equiv eco-equiv-1 eco-equiv-2 eco-equiv-3 eco-equiv-bad eco-equiv-bad-3
 
 eco-equiv:
 	$(MAKE) --no-print-directory -f $(ECO_EQUIV_TOOLS)/eco_equiv.mk eco-equiv-1
 	$(MAKE) --no-print-directory -f $(ECO_EQUIV_TOOLS)/eco_equiv.mk eco-equiv-2
+	$(MAKE) --no-print-directory -f $(ECO_EQUIV_TOOLS)/eco_equiv.mk eco-equiv-3
 	$(MAKE) --no-print-directory -f $(ECO_EQUIV_TOOLS)/eco_equiv.mk eco-equiv-bad
-	@echo "eco-equiv: both changes proved, and the bad case was refused"
+	$(MAKE) --no-print-directory -f $(ECO_EQUIV_TOOLS)/eco_equiv.mk eco-equiv-bad-3
+	@echo "eco-equiv: the three changes proved, and both bad cases were refused"
 
 # Copy of the sources with the first N patches, and its own synthesis
 ECO_EQUIV_COPY = $(ECO_EQUIV_DIR)/rtl_$(1)
@@ -101,6 +106,13 @@ eco-equiv-2:
 	test "$$(cat $(ECO_EQUIV_DIR)/change_2/exit_code)" = 0
 	@echo "eco-equiv: change 2 is equivalent to the RTL with $(notdir $(ECO_EQUIV_PATCHES_2))"
 
+# Changes 1 to 3 against the RTL with all three patches
+eco-equiv-3:
+	$(call eco_equiv_prepare,3)
+	$(call eco_equiv_prove,change_3,3,$(ECO_EQUIV_DEF_3),$(ECO_EQUIV_REGISTERS_3))
+	test "$$(cat $(ECO_EQUIV_DIR)/change_3/exit_code)" = 0
+	@echo "eco-equiv: change 3 is equivalent to the RTL with $(notdir $(ECO_EQUIV_PATCHES_3))"
+
 # Change 1 against the A RTL, which must not pass. On real faults in this design the checker ended
 # with no answer (exit 2), not with a difference (exit 1), so both count as refused. Any other exit
 # means that the job itself failed.
@@ -110,3 +122,16 @@ eco-equiv-bad:
 	@code=$$(cat $(ECO_EQUIV_DIR)/bad/exit_code); \
 	  if [ "$$code" = 1 ] || [ "$$code" = 2 ]; then echo "eco-equiv: change 1 against the A RTL is refused (exit $$code)"; \
 	  else echo "eco-equiv: change 1 against the A RTL ended with exit $$code, not 1 or 2"; exit 1; fi
+
+# The netlist with change 3 against the RTL of changes 1 and 2, which differ in what ID reads. As
+# for the case above, a difference (exit 1, with the checker's waves) and no answer (exit 2) both
+# count as refused; any other exit means that the job itself failed.
+eco-equiv-bad-3:
+	@test -s $(call ECO_EQUIV_SYNTH,2)/bodkin_dec.v || { echo "eco-equiv: run make eco-equiv-2 first, for the RTL of changes 1 and 2"; exit 1; }
+	$(call eco_equiv_prove,bad_3,2,$(ECO_EQUIV_DEF_3),$(ECO_EQUIV_REGISTERS_2))
+	@code=$$(cat $(ECO_EQUIV_DIR)/bad_3/exit_code); \
+	  if [ "$$code" = 1 ]; then \
+	    echo "eco-equiv: change 3 against the RTL of changes 1 and 2 differs (exit 1), waves in $(ECO_EQUIV_DIR)/bad_3/trace.vcd"; \
+	  elif [ "$$code" = 2 ]; then \
+	    echo "eco-equiv: change 3 against the RTL of changes 1 and 2 is refused with no answer (exit 2): $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["hints"])' $(ECO_EQUIV_DIR)/bad_3/report.json)"; \
+	  else echo "eco-equiv: change 3 against the RTL of changes 1 and 2 ended with exit $$code, not 1 or 2"; exit 1; fi

@@ -96,6 +96,7 @@ equiv-run:
 	  "threads: $(TOOL_THREADS)" \
 	  "budget_wall_s: $(EQUIV_BUDGET_S)" \
 	  "report_json: report.json" \
+	  "trace_vcd: trace.vcd" \
 	  "log_file: eqcheck.log" > job.yaml && \
 	$(EQUIV_EXE) --config job.yaml
 
