@@ -222,12 +222,33 @@ run decided.
      - 0 (sampled windows), 0 router violations
      - as a9
      - Release 1.0
+   * - b3
+     - 24e6a02 (B stepping with its identity)
+     - metal-only ECO of a9 (three changes) to GDS, whole sign-off with --record; FAIL on frozen alone
+     - +76.2 (sign-off, SS)
+     - 0
+     - +12.7 ps at FF (sign-off)
+     - none (ECO route of 4, 18 and 13 nets)
+     - 0 (sampled windows), 0 router violations
+     - as a9
+     - B stepping identity
+   * - b3f
+     - 24e6a02 and the mended except list
+     - frozen check alone on the layout of b3: PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as a9
+     - B stepping identity
 
 In the overflow column, "none short" means that every grid edge over the
 router's derated capacity still had free tracks. The clock tree trials are in
 Clock tree design, runs a5 to a7 in A-stepping sign-off, and runs hold1,
 a8, lat1 and a9 in A layout freeze, the ECO trials in B-stepping ECO trial,
-runs b1 and b2q in B stepping, and the release runs in Release 1.0.
+runs b1 and b2q in B stepping, runs b3 and b3f in B stepping identity, and
+the release runs in Release 1.0 and Release 1.1.
 
 The sign-off command's function checks are recorded in Function checks, the
 choice of ``ELIM_ROWS`` in ELIM_ROWS choice and the decoder's flag rates in

@@ -21,11 +21,11 @@ bodkin_dec-b,core_area_um2,48614.6
 bodkin_dec-b,die_area_um2,50577.4
 bodkin_dec-b,excepted_endpoints,348
 bodkin_dec-b,exceptions,26
-bodkin_dec-b,hold_slack_ns,0.012784
+bodkin_dec-b,hold_slack_ns,0.012732
 bodkin_dec-b,max_delays_ns,1.111
 bodkin_dec-b,period_ns,1.111
 bodkin_dec-b,power_mw,105.187
-bodkin_dec-b,setup_slack_ns,0.076189
-bodkin_dec-b,synth_cells,49950
+bodkin_dec-b,setup_slack_ns,0.076185
+bodkin_dec-b,synth_cells,49240
 bodkin_dec-b,timed_endpoints,52570
-bodkin_dec-b,wire_length_um,732790
+bodkin_dec-b,wire_length_um,733057

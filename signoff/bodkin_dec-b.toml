@@ -26,13 +26,15 @@ except = [
   "u_regs.status_reserved_bit", "spare_22_11_SDFHx1_scan_qn", "_001218_", "_011447_", "_011451_",
   "_051740_", "net7800", "spare_10_tie", "spare_19_tie", "spare_22_tie", "spare_115_tie",
   "u_regs.block_id_address_low", "u_regs.block_id_address", "u_regs.block_id_load",
-  "u_regs.block_id_rdata_next_8", "_019059_", "_019361_", "_019748_", "_019755_", "net8532",
+  "u_regs.block_id_rdata_next_8", "_019361_", "_019748_", "_019755_",
   "spare_11_tie", "spare_108_tie",
 ]
 reason = """the B stepping changes metal above M1 only, with spare cells that the A layout already holds. \
-The nets that the three changes reconnect (listed under except, as make b-route prints them) reach \
-their spare and hook pins through new VIA12 cuts, whose M1 enclosures lie within the cells' M1 \
-pins; the layout XOR of make b-checks shows M1 and every layer below it unchanged."""
+The nets listed under except are those of the nets that the three changes reconnect (as make b-route \
+prints them) whose VIA12 cuts this check finds changed: they reach their spare and hook pins through \
+new or moved VIA12 cuts, whose M1 enclosures lie within the cells' M1 pins. The other reconnected \
+nets reach their new pins through cuts where the spare tie nets had theirs. The layout XOR of \
+make b-checks shows M1 and every layer below it unchanged."""
 
 # No cell is added, removed, moved or resized
 [[goal]]
