@@ -217,3 +217,18 @@ the frozen check alone passed on the same layout (run b3f)::
 
     PASS  frozen       9 of 9 items passed, 162 s
             note: layer/M1: frozen.except allows 31 changes
+
+DRC draws
+---------
+
+The DRC deck checks 107 of the die's 532 windows a draw. Besides the draw of
+run b3, two more draws ran on B's final layout, the layout of run b3, each
+alone (``signoff run signoff/bodkin_dec-b.toml --only drc --seed N``)::
+
+    seed 2:  PASS  drc          3 of 3 items passed, 1481 s
+    seed 3:  PASS  drc          3 of 3 items passed, 1533 s
+
+Each noted about 123,000 to 125,000 markers in the 12 rules that stock blocks
+break too, which are not judged. With the draw of run b3, at most 321 of the
+532 windows have been checked on B; the draws may overlap, and the report
+does not list which windows it took.

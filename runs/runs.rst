@@ -242,6 +242,26 @@ run decided.
      - not run
      - as a9
      - B stepping identity
+   * - release A 1.1
+     - b938657 (release 1.1)
+     - GDS from a fresh clone, whole sign-off at --release, SIGNOFF PASS; DEF identical to a9
+     - +75.8 (sign-off, SS)
+     - 0
+     - +12.7 ps at FF (sign-off), 3,797 buffers
+     - as a9
+     - 0 (sampled windows), 0 router violations
+     - as a9
+     - Release 1.1
+   * - release B 1.1
+     - b938657 (release 1.1)
+     - three metal-only changes of the rebuilt A to GDS, whole sign-off at --release, SIGNOFF PASS; DEF identical to b3
+     - +76.2 (sign-off, SS)
+     - 0
+     - +12.7 ps at FF (sign-off)
+     - none (ECO route of 4, 18 and 13 nets)
+     - 0 (sampled windows, three draws on b3), 0 router violations
+     - as a9
+     - Release 1.1
 
 In the overflow column, "none short" means that every grid edge over the
 router's derated capacity still had free tracks. The clock tree trials are in
