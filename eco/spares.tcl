@@ -147,37 +147,6 @@ proc eco_nearest_copy {net x y} {
   return $best
 }
 
-# The copy of a net nearest a point among those behind buffers, so that a new load leaves the
-# net itself and the paths that start there as they are. Without a buffer, the net itself.
-proc eco_buffered_copy {net x y} {
-  set best $net
-  set best_distance ""
-  set frontier [list $net]
-  while {[llength $frontier] > 0} {
-    set next {}
-    foreach current $frontier {
-      foreach iterm [eco_pins $current INPUT] {
-        set inst [$iterm getInst]
-        if {![regexp {^BUFx} [[$inst getMaster] getName]]} {
-          continue
-        }
-        set copy [[$inst findITerm Y] getNet]
-        if {$copy eq "NULL"} {
-          continue
-        }
-        set distance [eco_distance [eco_inst_centre $inst] [list $x $y]]
-        if {$best_distance eq "" || $distance < $best_distance} {
-          set best $copy
-          set best_distance $distance
-        }
-        lappend next $copy
-      }
-    }
-    set frontier $next
-  }
-  return $best
-}
-
 # Nets in the logic in front of a net, with their depth in gates, up to registers
 proc eco_fanin {net depth_limit} {
   set depths [dict create [$net getName] 0]
