@@ -66,8 +66,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Constraints
-read_sdc -read_dir /opt/signoff $root/flow/sdc/bodkin_dec.sdc
+# Constraints, the A stepping's unless SYNTH_SDC names another level's
+set sdc $root/flow/sdc/bodkin_dec.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+  set sdc [file normalize $::env(SYNTH_SDC)]
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 # Keep the hook nets of the B stepping and the cells that drive them
 set hook_nets [get_nets {u_elim.step_enable u_elim.unpivoted_syndrome_zero u_assemble.fallback_used u_regs.status_reserved_bit}]

@@ -22,10 +22,11 @@ MACRO_MODELS = $(sort $(wildcard $(TOOLS_ROOT)/rtl/macros/*.sv))
 # Synthesis
 SYNTH_DIR ?= $(TOOLS_ROOT)/build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/bodkin_dec.v
+SYNTH_SDC ?= $(TOOLS_ROOT)/flow/sdc/bodkin_dec.sdc
 
-$(SYNTH_NETLIST): $(RTL_SOURCES) $(MACRO_MODELS) $(TOOLS_ROOT)/flow/sdc/bodkin_dec.sdc $(TOOLS_DIR)/synth.tcl
+$(SYNTH_NETLIST): $(RTL_SOURCES) $(MACRO_MODELS) $(SYNTH_SDC) $(TOOLS_DIR)/synth.tcl
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	test -s $@
 
 # Synthesis of the B stepping's patched copy, as sign-off's reference for the B netlist
@@ -110,8 +111,9 @@ bench-sim:
 reset-sim:
 	SIM_EXE=$(SIM_EXE) bash $(TOOLS_DIR)/reset_sim.sh --out $(TOOLS_ROOT)/build/reset_sim
 
+RESET_NETLIST_DIR ?= $(TOOLS_ROOT)/build/reset_sim_netlist
 reset-sim-netlist: $(SYNTH_NETLIST)
-	SIM_EXE=$(SIM_EXE) bash $(TOOLS_DIR)/reset_sim.sh --netlist $(SYNTH_NETLIST) --out $(TOOLS_ROOT)/build/reset_sim_netlist
+	SIM_EXE=$(SIM_EXE) bash $(TOOLS_DIR)/reset_sim.sh --netlist $(SYNTH_NETLIST) --out $(RESET_NETLIST_DIR)
 
 # The same on a routed netlist of the hand-off views, whose scan chains are stitched
 RESET_ROUTED_NETLIST ?= $(TOOLS_ROOT)/build/views/a/bodkin_dec.v
