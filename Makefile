@@ -9,6 +9,7 @@ include $(PROJECT_ROOT)/flow/views.mk
 include $(PROJECT_ROOT)/flow/xor.mk
 include $(PROJECT_ROOT)/eco/eco.mk
 include $(PROJECT_ROOT)/eco/eco_flow.mk
+include $(PROJECT_ROOT)/grade/grade.mk
 
 SIGNOFF_CONFIG = signoff/bodkin_dec.toml
 PLACED_DEF = $(FLOW_WORK)/placed.def

@@ -10,11 +10,13 @@ FLOW_NETLIST ?= $(FLOW_MK_ROOT)/build/synth/bodkin_dec.v
 FLOW_SDC ?= $(FLOW_MK_ROOT)/flow/sdc/bodkin_dec.sdc
 FLOW_THREADS ?= 8
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/bodkin_dec/base
+FLOW_CONFIG ?= $(FLOW_MK_DIR)/config.mk
+FLOW_SIGNOFF_CONFIG ?= signoff/bodkin_dec.toml
 
 # The stock flow, with its own synthesis skipped, on the run's copy of the netlist, so that a
 # new synthesis does not change a run under way
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_MK_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
   FLOW_NETLIST=$(FLOW_WORK)/netlist.v FLOW_SDC=$(FLOW_SDC) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -64,10 +66,10 @@ flow-placed-timing:
 
 flow-check:
 	python3 $(FLOW_MK_ROOT)/scripts/check_floorplan.py --def $(FLOW_WORK)/placed.def \
-	  --outline $(FLOW_WORK)/outline.mk --config $(FLOW_MK_DIR)/config.mk
+	  --outline $(FLOW_WORK)/outline.mk --config $(FLOW_CONFIG)
 
 flow-early:
-	cd $(FLOW_MK_ROOT) && signoff run signoff/bodkin_dec.toml --early $(FLOW_WORK)/placed.def --out $(FLOW_WORK)/early
+	cd $(FLOW_MK_ROOT) && signoff run $(FLOW_SIGNOFF_CONFIG) --early $(FLOW_WORK)/placed.def --out $(FLOW_WORK)/early
 
 # Whole run, step by step
 flow-placed:
