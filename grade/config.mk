@@ -7,8 +7,5 @@ include $(GRADE_CONFIG_DIR)/../flow/config.mk
 # The A stepping's outline, after the outline that the grade's netlist would size
 include $(GRADE_CONFIG_DIR)/outline.mk
 
-# Floorplan: the output stage against the east pins
-export MACRO_PLACEMENT_TCL = $(GRADE_CONFIG_DIR)/floorplan.tcl
-
 # Clock tree: the port registers' clock arrivals on their side of the mean
 export POST_CTS_TCL = $(GRADE_CONFIG_DIR)/post_cts.tcl
