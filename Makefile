@@ -14,7 +14,7 @@ include $(PROJECT_ROOT)/grade/grade.mk
 SIGNOFF_CONFIG = signoff/bodkin_dec.toml
 PLACED_DEF = $(FLOW_WORK)/placed.def
 
-.PHONY: lint bench synth place route routed-checks equiv early check signoff signoff-a signoff-b
+.PHONY: lint bench synth place route routed-checks equiv early check signoff signoff-a signoff-b signoff-1ghz
 
 # RTL lint, with the macro models and kit cell models as libraries
 lint:
@@ -67,7 +67,7 @@ routed-checks:
 
 # Whole sign-off of the A stepping from the RTL to GDS, both modes, every corner, with the
 # project's own checks of the routed layout and the reset simulations first
-signoff: signoff-a signoff-b
+signoff: signoff-a signoff-b signoff-1ghz
 
 signoff-a: route
 	$(MAKE) routed-checks
@@ -90,3 +90,14 @@ signoff-b:
 	$(MAKE) reset-sim-routed RESET_ROUTED_NETLIST=$(PROJECT_ROOT)/build/views/b/bodkin_dec.v \
 	  RESET_ROUTED_DIR=$(PROJECT_ROOT)/build/reset_sim_routed_b
 	signoff run $(SIGNOFF_B_CONFIG) $(SIGNOFF_ARGS)
+
+# The 1 GHz speed grade: synthesis of the A RTL with the grade's constraints, its own layout in
+# the A outline, its own checks, views and netlist reset simulations, and sign-off
+SIGNOFF_GRADE_CONFIG = signoff/bodkin_dec-1ghz.toml
+signoff-1ghz:
+	$(MAKE) grade-place
+	$(MAKE) grade-route
+	$(MAKE) grade-routed-checks
+	$(MAKE) grade-views grade-views-check
+	$(MAKE) grade-reset-sims
+	signoff run $(SIGNOFF_GRADE_CONFIG) $(SIGNOFF_ARGS)

@@ -8,10 +8,18 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(FLOW_DB)
-set ::clock_tree_built 1
 unset -nocomplain ::env(BODKIN_SCAN_EN_FREE)
-read_sdc $sdc
-read_spef $::env(FLOW_SPEF)
+
+# A placed design has ideal clocks and wires estimated from placement; FLOW_SPEF names placement
+if {$::env(FLOW_SPEF) eq "placement"} {
+  read_sdc $sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  read_spef $::env(FLOW_SPEF)
+}
 puts "Loaded $::env(FLOW_DB) with $sdc and $::env(FLOW_SPEF) at the $corner corner, mode $mode"
 
 # Class of a path, from its ends and the nets it passes
@@ -20,7 +28,8 @@ puts "Loaded $::env(FLOW_DB) with $sdc and $::env(FLOW_SPEF) at the $corner corn
 #   step_enable a path through u_elim.step_enable
 #   macro       a path into a macro's input pin
 #   peel        a path into a lane's peel step
-#   array       a path into the elimination array (pivot search, row select and XOR)
+#   array       a path into the elimination array: the pivot search (its pivot registers) or
+#               the row select and XOR (the row registers), one cycle each
 #   elim        a path into the rest of the elimination unit
 #   other       every other path, named by the endpoint's unit
 proc path_class {path} {
@@ -53,13 +62,20 @@ proc path_class {path} {
   if {[regexp {^u_lane_[xz]\.u_peel\.} $end_name]} {
     return peel
   }
-  if {[regexp {^u_elim\.g_row\[} $end_name] || [regexp {^u_elim\.u_pivot} $end_name]} {
-    return array
+  if {[regexp {^u_elim\.u_pivot\.} $end_name]} {
+    return "array search"
+  }
+  if {[regexp {^u_elim\.g_row\[} $end_name]} {
+    return "array xor"
   }
   if {[regexp {^u_elim\.} $end_name]} {
     return elim
   }
-  return "other [lindex [split $end_name .] 0]"
+  regexp {^([^./]+)} $end_name -> unit
+  if {[string match spare_* $unit]} {
+    set unit spare
+  }
+  return "other $unit"
 }
 
 # Endpoints within this much of failing are listed by class too

@@ -7,25 +7,27 @@ GRADE_SDC = $(GRADE_ROOT)/flow/sdc/bodkin_dec_1ghz.sdc
 GRADE_SCAN_SDC = $(GRADE_ROOT)/flow/sdc/bodkin_dec_1ghz_scan_shift.sdc
 GRADE_THREADS ?= 8
 
-# Failing endpoints by class of a routed layout, at SS and FF in both modes, with the grade's
-# constraints: by default the grade's own layout, and for the baseline the frozen A layout
+# Failing and near endpoints by class of a routed layout, at SS and FF in both modes, with the
+# grade's constraints: by default the grade's own layout, and for the baseline the frozen A
+# layout. GRADE_ENDPOINTS_DB=.../3_place.odb GRADE_ENDPOINTS_SPEF=placement times a placement.
 GRADE_ENDPOINTS_LAYOUT ?= $(GRADE_RESULTS)
 GRADE_ENDPOINTS_OUT ?= $(GRADE_ROOT)/build/flow/$(GRADE_RUN)/endpoints
 GRADE_ENDPOINTS_SPEF ?= $(GRADE_ENDPOINTS_LAYOUT)/6_final.spef
+GRADE_ENDPOINTS_DB ?= $(GRADE_ENDPOINTS_LAYOUT)/6_final.odb
 GRADE_ENDPOINTS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(GRADE_DIR)/config.mk WORK_HOME=$(GRADE_ENDPOINTS_OUT) NUM_CORES=$(GRADE_THREADS) \
   FLOW_NETLIST=$(GRADE_ENDPOINTS_LAYOUT)/1_2_yosys.v FLOW_SDC=$(GRADE_SDC)
 
 .PHONY: grade-endpoints grade-baseline
 grade-endpoints:
-	@for input in $(GRADE_ENDPOINTS_LAYOUT)/6_final.odb $(GRADE_ENDPOINTS_SPEF); do \
+	@for input in $(GRADE_ENDPOINTS_DB) $(filter-out placement,$(GRADE_ENDPOINTS_SPEF)); do \
 	  test -f $$input || { echo "grade: no $$input"; exit 1; }; done
 	mkdir -p $(GRADE_ENDPOINTS_OUT)
 	for corner in slow fast; do for mode in func scan_shift; do \
 	  sdc=$$(test $$mode = func && echo $(GRADE_SDC) || echo $(GRADE_SCAN_SDC)); \
 	  $(GRADE_ENDPOINTS_ORFS) run RUN_SCRIPT=$(GRADE_ROOT)/flow/report_endpoints.tcl \
 	    RUN_LOG_NAME_STEM=endpoints_$${mode}_$$corner FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_MODE_SDC=$$sdc \
-	    FLOW_DB=$(GRADE_ENDPOINTS_LAYOUT)/6_final.odb FLOW_SPEF=$(GRADE_ENDPOINTS_SPEF) \
+	    FLOW_DB=$(GRADE_ENDPOINTS_DB) FLOW_SPEF=$(GRADE_ENDPOINTS_SPEF) \
 	    FLOW_REPORT=$(GRADE_ENDPOINTS_OUT)/endpoints_$${mode}_$$corner.rpt || exit 1; \
 	done; done
 	grep -h -A14 '^setup\|^hold' $(GRADE_ENDPOINTS_OUT)/endpoints_*.rpt | grep -v '^  Worst 40' | grep -v '^--'
