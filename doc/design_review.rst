@@ -296,3 +296,74 @@ failed:
        0xB0DC0B01, the A bench still checks 0xB0DC0A01, and ``make eco-equiv``
        proves the change against the patched RTL (run b3, runs/, B stepping
        identity)
+
+Findings G1 to G5
+-----------------
+
+These cases concern the 1 GHz speed grade (the specification, The 1 GHz speed
+grade). Each would break the grade's plan without the fix given for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - No check at 1.000 ns holds the ``step_enable`` reserve. A path at
+       +150 ps in A lands at +39 ps on the grade, sign-off still passes it at
+       any slack of 0 or more, and the B stop term would then miss by about
+       60 ps on the grade.
+     - high
+     - The reserve script runs on the grade at 1.000 ns as one of the grade's
+       checks.
+     - ``make grade-routed-checks``, part of ``make signoff``: the reserve
+       script gives +385.7 ps at 1.000 ns over the ``step_enable``
+       endpoints (run grade, commit 6b119ee; runs/, 1 GHz grade closure)
+   * - G2
+     - A budget of 2.000 ns for the whole elimination step invites a
+       multicycle exception, which would pass a half that needs 1.5 ns.
+       Splitting the loop instead gives 264 cycles of latency against the
+       limit of 240.
+     - medium
+     - Each half is budgeted as one cycle (965 ps before skew and derate)
+       with no exception, and the loop is not split.
+     - The grade's first synthesis and placement (run g1) list both halves
+       and the peel step, all met at placement as one-cycle paths; the
+       grade's constraints hold no multicycle path, and sign-off's slack check
+       passes on run grade (runs/, 1 GHz grade closure)
+   * - G3
+     - The port shares assumed an ideal clock. ``pf_ready`` into a register
+       clocked 29 ps before the mean leaves about 350 ps, not 410 ps, and
+       pulling a late capture register inside the 300 ps latency aim makes
+       this worse.
+     - medium
+     - Capture registers are clocked at or after the mean and launch
+       registers at or before it, within the 50 ps port-register window. The
+       latency aim applies to the other flops.
+     - Sign-off's slack passes on the port paths at 1.000 ns (run grade);
+       ``make grade-port-clocks`` finds no port register on the wrong side of
+       the mean (-12.5 to +42.2 ps at SS) and fails on run g1, which had
+       three (runs/, 1 GHz grade closure)
+   * - G4
+     - A's spares are 1.99% of its routed cell area, so a spare grid copied
+       from A falls under 2% as soon as the grade adds a cell.
+     - low
+     - The spares are sized from the grade's routed cell area, at least
+       2.00% of it.
+     - The spare coverage script on the grade's routed layout: 180.2 um2,
+       2.03% of the routed cells, every point within 19.6 um of each type
+       (run grade)
+   * - G5
+     - The locked testbench cannot grow beyond its twelve runs, so a port
+       behaviour that the grade changed would go untested.
+     - low
+     - The grade behaves as A does at every port, cycle for cycle. Any RTL
+       change is a patch applied to a copy of the A RTL.
+     - The twelve locked runs pass on the A RTL at 1.000 ns and on the
+       grade's netlists, with ``FIGURE cycles_per_basis 109`` and
+       ``FIGURE latency_cycles 207``, largest 232, as in A (sign-off of run
+       grade); the grade has no RTL change

@@ -193,7 +193,9 @@ ports, 555 ps for the ``pf_`` ports, 4.0 ns for the ``reg_`` ports and 444 ps
 for the scan ports of ``clk`` (4.0 ns in ``scan_shift`` and for chain 15 on
 ``reg_clk``). In the written constraints each port delay refers to the clock
 pin of one register near the mean arrival (``-reference_pin``), so the files
-need no script of the block's own.
+need no script of the block's own. The 1 GHz speed grade runs ``clk`` at
+1,000 ps with the same port budgets and its scan ports of ``clk`` at 400 ps
+(see `1 GHz speed grade`_).
 
 Each reset input has its own two-flop synchronizer and acts while its clock
 runs. ``rst_n`` must stay low for at least 4 ``clk`` cycles and ``reg_rst_n``
@@ -314,3 +316,60 @@ every first beat (the specification, Latency profile):
 Over all twelve bench runs, the largest latency is 232 cycles in A and 229 in
 B (dense run), and ``FIGURE latency_cycles`` of the workload run is 207 in A
 and 190 in B.
+
+1 GHz speed grade
+-----------------
+
+The 1 GHz speed grade is the A stepping at a core clock period of 1.000 ns
+instead of 1.111 ns, in a layout of its own. The pins, their order, the
+footprint, the supply, the register map and ``ID`` (0xB0DC0A01) are those of
+the A stepping, so you place, route over and connect the grade as described
+above, and software cannot tell it from A by ``ID``. At every port it behaves
+as A does, cycle for cycle. Throughput and latency are the A stepping's in
+core cycles (109 cycles a basis, at most 232 cycles of latency), so in time
+each takes 10% less.
+
+Its views are built the same way as the steppings', from the grade's final
+layout in ``build/flow/grade``, and checked with the same read-back as
+``views-check``::
+
+    make grade-views
+    make grade-views-check
+
+They go to ``build/views/1ghz/`` with the same file names and top cell as the
+A stepping's, so the chip takes them in place of the A views.
+
+The port budgets are delays outside the block and stay as they are. Only the
+core period and the figures that follow it change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A stepping
+     - 1 GHz speed grade
+   * - ``clk`` period
+     - 1,111 ps (900 MHz)
+     - 1,000 ps (1 GHz)
+   * - ``rd_`` and ``pf_`` port budgets
+     - 445 ps and 555 ps
+     - 445 ps and 555 ps
+   * - Scan ports of ``clk``, 40% of the period
+     - 444 ps
+     - 400 ps
+   * - Bound on the register-port and reset crossings, one core period
+     - 1,111 ps
+     - 1,000 ps
+   * - ``reg_clk`` period, ``reg_`` port budget, scan shift
+     - 10 ns, 4.0 ns, 100 MHz
+     - 10 ns, 4.0 ns, 100 MHz
+   * - Stated power for the drop limit, of each 64x256 or 256x64 macro and of
+       each other macro
+     - 3.0 mW and 1.2 mW
+     - 3.34 mW and 1.34 mW
+
+The insertion delays, the mean arrival from which the port budgets count, the
+clock-to-output arcs, the cell area and the parasitics are those of the
+grade's own layout and differ from run a9's figures above. Take them from the
+grade's views. The notes on the models under `Timing models`_ and on the macro
+models under `Macro models`_ apply to the grade as they stand.

@@ -25,7 +25,7 @@ where both are high.
      - in
      - 1
      - south
-     - core clock, 900 MHz
+     - core clock, 900 MHz (1.000 ns in the 1 GHz speed grade)
    * - ``rst_n``
      - in
      - 1
@@ -149,6 +149,10 @@ where both are high.
 
 In the RTL ``scan_out`` is driven low and ``scan_in`` is unread. Scan is
 stitched after placement (see the specification).
+
+At its faster ``clk`` the 1 GHz speed grade behaves at every port as the A
+stepping does, cycle for cycle. It reads ``ID`` as the A stepping does, and
+the rest of this document applies to it unchanged.
 
 Readout input
 -------------

@@ -5,8 +5,9 @@ BODKIN-DEC is one decoder slice of the neutral-atom array controller. It serves
 16 logical patches with up to four rounds of each patch in flight. For every
 patch-round it decodes the X and Z bases and returns a 256-bit correction per
 basis with an uncorrectable flag. The block is closed flat in ASAP7 at 900 MHz
-as the level ``bodkin_dec``. The A stepping carries spare cells. The B stepping
-is a metal-only respin of the A database (see `The B stepping`_).
+as the level ``bodkin_dec``, and at 1 GHz as a speed grade of the A stepping
+(see `The 1 GHz speed grade`_). The A stepping carries spare cells. The B
+stepping is a metal-only respin of the A database (see `The B stepping`_).
 
 What you see at the ports and registers is specified in the BODKIN-DEC
 interface document. This document gives the decode function, its
@@ -738,3 +739,150 @@ Its inputs are existing nets: the register window with no lane request
 (``access_addr[15:5]`` zero and ``lane_wait`` low), ``access_addr[3:0]``
 zero, ``access_addr[4]``, the live access and the core reset; the ECO finds
 the decode nets by the function that they compute.
+
+The 1 GHz speed grade
+---------------------
+
+The speed grade is the A stepping's function, register map and ``ID`` at a
+1.000 ns core clock. It is synthesized from the A RTL in ``rtl/`` unchanged and
+placed and routed as a layout of its own in the A outline (274.266 x
+184.410 um). The pin sides, the layers, the reserved M7 tracks, the power
+limits, the spare rules and the B stepping's hook nets are those of A. The
+grade is signed off as the level ``bodkin_dec-1ghz``, with its limits in
+``signoff/bodkin_dec-1ghz.limits.toml``, and the locked testbench runs its
+twelve runs on it at 1.000 ns. The A and B steppings still build as released.
+
+Only the core period changes. ``reg_clk`` and scan shift stay at 100 MHz.
+Uncertainty stays at 35 ps for setup and 8 ps for hold, every path carries 5%
+OCV and the typical-only macros 10%, and setup is signed off at SS 0.63 V
+100 C and hold at SS and FF.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The port budgets are delays outside the block, in the readout processor and
+across the die, so they do not scale with the clock. They stay absolute, and
+the block's share of each port path falls by the full 111 ps. Each share below
+is the period less the port budget and the setup uncertainty. The shares are
+derived against the mean clock arrival at the registers, from which sign-off
+counts the port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 900 MHz
+     - 1 GHz
+   * - Readout inputs (``rd_valid``, ``rd_last``, ``rd_patch``,
+       ``rd_data``) to their capture registers
+     - 1.111 - 0.445 - 0.035 = 631 ps
+     - 1.000 - 0.445 - 0.035 = 520 ps
+   * - Launch register to ``rd_ready``
+     - 631 ps
+     - 520 ps
+   * - ``pf_ready`` to its capture registers
+     - 1.111 - 0.555 - 0.035 = 521 ps
+     - 1.000 - 0.555 - 0.035 = 410 ps
+   * - Launch registers to the ``pf_`` outputs
+     - 521 ps
+     - 410 ps
+   * - Register port, at ``reg_clk``
+     - 4.0 ns
+     - 4.0 ns
+   * - Register-port crossings, bounded by one core period
+     - 1.111 ns
+     - 1.000 ns
+   * - Each half of the elimination step (the pivot search, or the row select
+       and XOR), one cycle
+     - 1.111 - 0.035 = 1.076 ns
+     - 1.000 - 0.035 = 965 ps
+   * - Peel step, one cycle
+     - 1.076 ns
+     - 965 ps
+   * - Scan ports of ``clk`` in the ``func`` mode, 40% of the period
+     - 444 ps
+     - 400 ps
+
+The internal figures are before skew and derate. Each half of the elimination
+step, and the peel step, is timed as a single-cycle path, and the constraints
+hold no multicycle path or other exception for them. The scan ports keep
+4.0 ns in the ``scan_shift`` mode and on chain 15, which shifts on
+``reg_clk``.
+
+Because sign-off counts the port budgets from the mean arrival, a capture
+register clocked before the mean, or a launch register clocked after it, loses
+the difference from its share. The 5% derates also come out of the share.
+
+Port-register clocks
+~~~~~~~~~~~~~~~~~~~~
+
+The clock tree places each port register's arrival on the side of the mean
+that keeps its full share:
+
+- The capture registers of the ``rd_`` inputs and of ``pf_ready`` are clocked
+  at or after the mean clock arrival.
+- The launch registers of ``rd_ready`` and of the ``pf_`` outputs are clocked
+  at or before it.
+- A register that both captures and launches is held to the capture side,
+  because its output is a register-to-pin path while its input comes through
+  the ``pf_ready`` logic.
+
+All of these arrivals stay within sign-off's port-register window of 5% of the
+period (50 ps). The clock latency aim of 300 ps (see `Clock tree`_) applies to
+the other flops. A late capture register pulled inside that aim would lose
+the difference on its port path.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+The elimination step stays at two cycles and the peel step at one. The
+requirements fix the first, and the latency limit leaves 8 cycles over the
+worst case (232 of 240), so neither loop is split and their paths are closed
+by cells and placement. Throughput and latency therefore stay in core cycles,
+at most 128 cycles a basis and 240 cycles of latency. The bench gives 109
+cycles a basis and a largest latency of 232 cycles, equal to the A stepping's.
+In time the grade is 10% faster: one basis every 109 ns instead of 121.1 ns,
+and a worst case of 232 ns instead of 257.8 ns.
+
+Reserve, spares and power
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``step_enable`` paths keep their setup reserve of 100 ps at SS for the
+gates of the B stop term (see `Timing plan`_). The project's reserve script
+(``scripts/check_step_enable.py``) measures it on the grade's layout at
+1.000 ns, as one of the grade's checks. A path that keeps its reserve at
+1.111 ns loses 111 ps of it at 1.000 ns, and sign-off alone would still pass
+it at any slack of 0 or more.
+
+The B stepping's hook nets are kept. The spare cells follow the rules of
+`Spare cells`_, with their area taken from the grade's own routed cell area,
+at least 2.00% of it, and every point of the core within 20 um of each spare
+type. The grade can therefore take the B changes by metal later.
+
+For the IR-drop limit the macros' stated power scales with the clock and is
+rounded up: 3.34 mW on each ``fakeram7_64x256`` and ``fakeram_256x64``, and
+1.34 mW on each ``fakeram7_256x32`` and ``fakeregfile_64x64``. The 18 macros
+then take 10 x 3.34 + 8 x 1.34 = 44.12 mW, against 39.6 mW at 900 MHz, and the
+drop limit stays at 2% of the supply on each rail. SLVT stays at most 28% of
+the cells and is spent on critical paths only.
+
+Clock tree and the pf_ready paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's tree is built as the A stepping's, with two more steps:
+
+- Before the macros' clock pins are hung on the tree, each clock gate whose
+  flops come out later than 280 ps at SS is sized up to ICGx3, and to ICGx5
+  where that is not enough.
+- After them, each port register on the wrong side of the mean is moved to a
+  leaf within 30 um whose flops arrive on its side, and a capture register
+  with no such leaf gets a BUFx2 on its clock pin.
+
+The ``pf_ready`` paths have the smallest port share, 410 ps. The output stage
+keeps the A stepping's placement about 30 um from the east pins, with
+``pf_ready`` buffered at its pin. Held against the pins in a region of its
+own, the stage's shorter paths into registers clocked after the mean needed
+hold buffers on the ``pf_ready`` trunk, which cost more setup than the wire
+saved. The planned fallback, a two-entry skid buffer that registers
+``pf_ready`` ahead of its fanout, was not needed, so the grade has no RTL
+change.

@@ -39,3 +39,16 @@ map below is the A map with the spares that each change took marked in its
 last column. The tie net of a taken spare is the one that held it in A.
 
 .. include:: spare_map_b.inc
+
+1 GHz speed grade
+-----------------
+
+The grade places its spares by the same script on its own placement, sized
+from its own cell area, and carries 2,018 spare cells in 140 clusters and
+groups, 114 of them scan flops on its chains. They are 2.03% of the grade's
+routed cell area (the specification, The 1 GHz speed grade), so the grade can
+take the B stepping's changes by metal as A does. The map is regenerated with
+``--def build/flow/grade/results/asap7/bodkin_dec/base/6_final.def --out
+doc/spare_map_1ghz.inc``.
+
+.. include:: spare_map_1ghz.inc

@@ -262,13 +262,116 @@ run decided.
      - 0 (sampled windows, three draws on b3), 0 router violations
      - as a9
      - Release 1.1
+   * - grade-baseline
+     - 86c12ad (grade constraints on a9)
+     - a9's routed layout timed at 1.000 ns, sign-off slack and clocks
+     - -35.2 (sign-off, SS)
+     - -1,401 (272 endpoints)
+     - +12.7 ps at FF (sign-off)
+     - as a9
+     - not run
+     - as a9
+     - 1 GHz grade baseline
+   * - g1
+     - 6b119ee, A tree step (POST_CTS_TCL=flow/post_cts.tcl)
+     - GDS; sign-off slack, electrical, clocks
+     - +37.7 (sign-off, SS); +40.6 (flow)
+     - 0
+     - +7.3 ps at FF (sign-off), 6,607 buffers
+     - 105 edges by 109 tracks, none short
+     - 0 router violations
+     - A outline, 45.84% at the start
+     - 1 GHz grade closure
+   * - g2
+     - 6b119ee with g2_ports_only.patch
+     - GDS
+     - +41.7 (flow)
+     - 0
+     - +9.3 ps at FF (flow), 6,327 buffers
+     - 116 edges by 123 tracks, none short
+     - 0 router violations
+     - as g1
+     - 1 GHz grade closure
+   * - g3
+     - 6b119ee with g3_gate_taps.patch
+     - GDS
+     - +29.5 (flow)
+     - 0
+     - +9.8 ps at FF (flow), 10,384 buffers
+     - 96 edges by 101 tracks, none short
+     - 0 router violations
+     - as g1
+     - 1 GHz grade closure
+   * - g4
+     - 6b119ee
+     - GDS
+     - +64.8 (flow)
+     - 0
+     - +9.5 ps at FF (flow), 6,523 buffers
+     - 112 edges by 120 tracks, none short
+     - 0 router violations
+     - as g1
+     - 1 GHz grade closure
+   * - g5
+     - 6b119ee with g5_gate_bypass.patch
+     - GDS
+     - +21.8 (flow)
+     - 0
+     - +11.5 ps at FF (flow), 6,402 buffers
+     - 117 edges by 123 tracks, none short
+     - 0 router violations
+     - as g1
+     - 1 GHz grade closure
+   * - g6
+     - 6b119ee with g7_late_flop_moves.patch, less its 10 ps condition
+     - clock tree, stopped (tree at 437.8 ps)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as g1
+     - 1 GHz grade closure
+   * - g7
+     - 6b119ee with g7_late_flop_moves.patch
+     - GDS
+     - +64.9 (flow)
+     - 0
+     - +9.2 ps at FF (flow), 6,249 buffers
+     - 112 edges by 117 tracks, none short
+     - 0 router violations
+     - as g1
+     - 1 GHz grade closure
+   * - g8
+     - 86c12ad (output region)
+     - GDS
+     - +11.9 (flow)
+     - 0
+     - +7.7 ps at FF (flow), 4,277 buffers
+     - 177 edges by 186 tracks, none short
+     - 0 router violations
+     - A outline, placed again
+     - 1 GHz grade closure
+   * - grade
+     - 6b119ee (DEF identical to g4)
+     - GDS, routed checks, views, whole sign-off with the record, SIGNOFF PASS
+     - +61.1 (sign-off, SS); +64.8 (flow)
+     - 0
+     - +7.9 ps at FF (sign-off), 6,523 buffers
+     - 112 edges by 120 tracks, none short
+     - 0 (sampled windows), 0 router violations
+     - 9,048.9 um2 of cells, 48.4% routed
+     - 1 GHz grade closure
 
 In the overflow column, "none short" means that every grid edge over the
 router's derated capacity still had free tracks. The clock tree trials are in
 Clock tree design, runs a5 to a7 in A-stepping sign-off, and runs hold1,
 a8, lat1 and a9 in A layout freeze, the ECO trials in B-stepping ECO trial,
 runs b1 and b2q in B stepping, runs b3 and b3f in B stepping identity, and
-the release runs in Release 1.0 and Release 1.1.
+the release runs in Release 1.0 and Release 1.1. The 1 GHz grade's baseline
+is in 1 GHz grade baseline and its runs g1 to g8 and grade in 1 GHz grade
+closure. The grade's flow figures are the flow's timer on its own
+parasitics, setup at SS and hold at FF in the functional mode.
 
 The sign-off command's function checks are recorded in Function checks, the
 choice of ``ELIM_ROWS`` in ELIM_ROWS choice and the decoder's flag rates in

@@ -14,6 +14,21 @@ bodkin_dec,setup_slack_ns,0.075834
 bodkin_dec,synth_cells,51540
 bodkin_dec,timed_endpoints,52568
 bodkin_dec,wire_length_um,732322
+bodkin_dec-1ghz,bench_cycles_per_basis,109
+bodkin_dec-1ghz,bench_latency_cycles,207
+bodkin_dec-1ghz,cell_area_um2,9048.93
+bodkin_dec-1ghz,core_area_um2,48614.6
+bodkin_dec-1ghz,die_area_um2,50577.4
+bodkin_dec-1ghz,excepted_endpoints,348
+bodkin_dec-1ghz,exceptions,26
+bodkin_dec-1ghz,hold_slack_ns,0.007918
+bodkin_dec-1ghz,max_delays_ns,1
+bodkin_dec-1ghz,period_ns,1
+bodkin_dec-1ghz,power_mw,116.461
+bodkin_dec-1ghz,setup_slack_ns,0.061061
+bodkin_dec-1ghz,synth_cells,49832
+bodkin_dec-1ghz,timed_endpoints,52568
+bodkin_dec-1ghz,wire_length_um,731196
 bodkin_dec-b,bench_cycles_per_basis,109
 bodkin_dec-b,bench_latency_cycles,190
 bodkin_dec-b,cell_area_um2,9117.12
