@@ -300,6 +300,11 @@ Sign-off
        equivalent (exit 0)
      - 30 of 38,284 compare points on random cycles
 
+Two more DRC draws on the same layout, ``signoff run
+signoff/bodkin_dec-1ghz.toml --only drc --seed 2`` and ``--seed 3`` (18
+minutes each), pass too, 107 windows each, so at most 321 of the die's 532
+windows have been checked on the grade, as on each stepping.
+
 The record added the grade's rows to ``runs/signoff.csv``. The RTL match
 leaves more compare points to random cycles than on A (592 against 30, in the
 X lane's column bookkeeping and streaming registers among others). The
