@@ -224,9 +224,9 @@ Run ``grade`` (commit 6b119ee, ``make grade-place grade-route``):
   worst 190 endpoints under +100 ps; the array halves +83.7 ps and more, the
   peel step +88.0 ps, macro inputs +80.5 ps. Hold +9.5 ps at FF and +31.4 ps
   at SS. In ``scan_shift`` +581.7 ps setup at SS (flow's timer).
-- 6,523 hold buffers. g1, with the A tree steps, had 6,607, so the grade's
-  tree steps did not add them. A at 1.111 ns has 3,797. The cause of the
-  difference was not traced.
+- 2,523 hold buffers, against 2,557 in g1 with the A tree steps and 3,797
+  in A at 1.111 ns. Most sit before flop data pins (1,688) and scan inputs
+  (521), and 82 before macro inputs (A: 1,639, 1,304 and 388).
 - Port registers -12.5 to +42.2 ps about the mean at SS (254.3 ps, midway
   between early and late; the one launch register, ``u_core_reset_sync.q``
   for ``rd_ready``, at -12.5), -9.6 to +23.9 ps about 155.1 ps at FF, none on

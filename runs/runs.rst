@@ -277,7 +277,7 @@ run decided.
      - GDS; sign-off slack, electrical, clocks
      - +37.7 (sign-off, SS); +40.6 (flow)
      - 0
-     - +7.3 ps at FF (sign-off), 6,607 buffers
+     - +7.3 ps at FF (sign-off), 2,557 buffers
      - 105 edges by 109 tracks, none short
      - 0 router violations
      - A outline, 45.84% at the start
@@ -287,7 +287,7 @@ run decided.
      - GDS
      - +41.7 (flow)
      - 0
-     - +9.3 ps at FF (flow), 6,327 buffers
+     - +9.3 ps at FF (flow), 2,420 buffers
      - 116 edges by 123 tracks, none short
      - 0 router violations
      - as g1
@@ -297,7 +297,7 @@ run decided.
      - GDS
      - +29.5 (flow)
      - 0
-     - +9.8 ps at FF (flow), 10,384 buffers
+     - +9.8 ps at FF (flow), 4,093 buffers
      - 96 edges by 101 tracks, none short
      - 0 router violations
      - as g1
@@ -307,7 +307,7 @@ run decided.
      - GDS
      - +64.8 (flow)
      - 0
-     - +9.5 ps at FF (flow), 6,523 buffers
+     - +9.5 ps at FF (flow), 2,523 buffers
      - 112 edges by 120 tracks, none short
      - 0 router violations
      - as g1
@@ -317,7 +317,7 @@ run decided.
      - GDS
      - +21.8 (flow)
      - 0
-     - +11.5 ps at FF (flow), 6,402 buffers
+     - +11.5 ps at FF (flow), 2,443 buffers
      - 117 edges by 123 tracks, none short
      - 0 router violations
      - as g1
@@ -337,7 +337,7 @@ run decided.
      - GDS
      - +64.9 (flow)
      - 0
-     - +9.2 ps at FF (flow), 6,249 buffers
+     - +9.2 ps at FF (flow), 2,387 buffers
      - 112 edges by 117 tracks, none short
      - 0 router violations
      - as g1
@@ -347,7 +347,7 @@ run decided.
      - GDS
      - +11.9 (flow)
      - 0
-     - +7.7 ps at FF (flow), 4,277 buffers
+     - +7.7 ps at FF (flow), 1,621 buffers
      - 177 edges by 186 tracks, none short
      - 0 router violations
      - A outline, placed again
@@ -357,7 +357,7 @@ run decided.
      - GDS, routed checks, views, whole sign-off with the record, SIGNOFF PASS
      - +61.1 (sign-off, SS); +64.8 (flow)
      - 0
-     - +7.9 ps at FF (sign-off), 6,523 buffers
+     - +7.9 ps at FF (sign-off), 2,523 buffers
      - 112 edges by 120 tracks, none short
      - 0 (sampled windows), 0 router violations
      - 9,048.9 um2 of cells, 48.4% routed
