@@ -10,15 +10,19 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(FLOW_DB)
 unset -nocomplain ::env(BODKIN_SCAN_EN_FREE)
 
-# A placed design has ideal clocks and wires estimated from placement; FLOW_SPEF names placement
+# A placed design has ideal clocks and wires estimated from placement; FLOW_SPEF names placement.
+# A routed one reads its parasitics before the constraints, because the port delays count from
+# the register nearest the mean clock arrival, which the constraints pick as they are read. Read
+# the other way round, the pick came from arrivals without parasitics, and the baseline's worst
+# path came out 17 ps below sign-off's.
 if {$::env(FLOW_SPEF) eq "placement"} {
   read_sdc $sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 } else {
   set ::clock_tree_built 1
-  read_sdc $sdc
   read_spef $::env(FLOW_SPEF)
+  read_sdc $sdc
 }
 puts "Loaded $::env(FLOW_DB) with $sdc and $::env(FLOW_SPEF) at the $corner corner, mode $mode"
 

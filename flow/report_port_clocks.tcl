@@ -1,6 +1,7 @@
 # Clock arrivals of the core clock's port registers against the mean, at one corner
 
-# Load one corner's views alone, with the functional constraints as sign-off reads them
+# Load one corner's views alone, with the functional constraints as sign-off reads them, after
+# the parasitics, so that the port delays count from the register nearest the mean
 set corner $::env(FLOW_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
@@ -8,8 +9,8 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(FLOW_DB)
 set ::clock_tree_built 1
 unset -nocomplain ::env(BODKIN_SCAN_EN_FREE)
-read_sdc $::env(BODKIN_SDC)
 read_spef $::env(FLOW_SPEF)
+read_sdc $::env(BODKIN_SDC)
 source [file join [file dirname [info script]] port_registers.tcl]
 
 # The side rule of the grade's timing plan: an input's capture register is clocked at or after

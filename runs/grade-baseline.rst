@@ -49,9 +49,11 @@ Failing endpoints by class
 
 ``make grade-baseline`` times the same layout with the flow's timer, one
 corner in a session, with sign-off's SS parasitics, and sorts the endpoints by
-class (``flow/report_endpoints.tcl``). Its worst path is 17 ps worse than
-sign-off's (-52.2 against -35.2 ps), and it finds 285 failing endpoints
-against sign-off's 272. Sign-off's figure is the one judged. Setup in the
+class (``flow/report_endpoints.tcl``). It reads the parasitics before the
+constraints, as sign-off does, and gives sign-off's worst slack, -35.2 ps,
+with 274 failing endpoints against sign-off's 272. Read the other way round,
+the input delays counted from a reference register picked before the
+parasitics were read, and the worst path came out at -52.2 ps. Setup in the
 functional mode at SS:
 
 .. list-table::
@@ -61,11 +63,11 @@ functional mode at SS:
      - Failing endpoints
      - Worst slack (ps)
    * - Port paths, ``pf_ready`` into the output stage
-     - 55
-     - -52.2
+     - 44
+     - -35.2
    * - Port paths, ``rd_``
      - 0
-     - above +100
+     - +90.5
    * - Peel step (``u_lane_[xz].u_peel``)
      - 225
      - -13.4
@@ -94,10 +96,11 @@ functional mode at SS:
 Hold at SS and FF, and setup and hold in ``scan_shift``, have no failing
 endpoint. The worst path is ``pf_ready`` through its port buffer and eight
 gates, one of them an inverter with 47 loads, into
-``u_assemble.out_beat[0]``. That register's clock, timed early, arrives 63 ps
+``u_assemble.out_beat[0]``. That register's clock, timed early, arrives 46 ps
 before the late arrival of the reference register that the input delay counts
-from (250.2 against 313.0 ps). The 40 worst endpoints all start at
-``pf_ready``.
+from (250.2 against 296.0 ps). Of the 40 worst endpoints, 5 start at
+``pf_ready`` and 33 at two flops of the Z lane's row buffer
+(``u_lane_z.row_mouth[197]`` and ``[100]``) into the peel step.
 
 Port registers
 --------------

@@ -53,9 +53,11 @@ Trials
 Every trial after g1 reused g1's placement (``make grade-from-place``) and
 changed the tree step that runs after clock tree synthesis
 (``grade/post_cts.tcl``), except g8, which was placed again. The figures are
-the flow's timer on the routed database with its own parasitics, setup at SS
-and hold at FF in the functional mode (``make grade-endpoints``), and the
-port-register report at SS (``make grade-port-clocks``).
+the flow's timer on the routed database with its own parasitics, read before
+the constraints as sign-off reads them, setup at SS and hold at FF in the
+functional mode (``make grade-endpoints``), and the port-register report at
+SS (``make grade-port-clocks``). On g1 and run ``grade`` they lie within 3 ps
+of sign-off's setup slack.
 
 Each trial rebuilds from committed files. Run g1 is commit 6b119ee with the A
 tree step, ``make grade-place grade-route GRADE_RUN=g1
@@ -79,8 +81,8 @@ commit 86c12ad, ``make grade-place grade-route GRADE_RUN=g8``.
      - Other flops over 300 ps (latest)
    * - g1
      - A settings, grade constraints and outline
-     - +40.6
-     - +40.6
+     - +36.4
+     - +36.4
      - +8.5
      - -15.6 to +39.9, 3 capture registers before the mean
      - 825 (321.5 ps)
@@ -88,7 +90,7 @@ commit 86c12ad, ``make grade-place grade-route GRADE_RUN=g8``.
      - port registers put on their side of the mean
        (``g2_ports_only.patch``)
      - +41.7
-     - +67.9
+     - +66.3
      - +9.3
      - -15.9 to +38.3, none on the wrong side
      - 707 (322.8 ps)
@@ -96,14 +98,14 @@ commit 86c12ad, ``make grade-place grade-route GRADE_RUN=g8``.
      - g2, and late clock gates hung on earlier tree nets
        (``g3_gate_taps.patch``)
      - +29.5
-     - 
+     - +36.8
      - +9.8
      - -11.1 to +61.3
      - 3,305 (358.5 ps)
    * - g4
      - g2, and late clock gates sized up to ICGx3 or ICGx5
-     - +64.8
-     - +64.8
+     - +58.8
+     - +58.8
      - +9.5
      - -12.5 to +42.2, none on the wrong side
      - 183 (318.3 ps)
@@ -111,7 +113,7 @@ commit 86c12ad, ``make grade-place grade-route GRADE_RUN=g8``.
      - g4, and the first buffer of each late gated branch taken out
        (``g5_gate_bypass.patch``)
      - +21.8
-     - +61.8
+     - +48.2
      - +11.5
      - -11.8 to +39.5
      - 47 (314.6 ps)
@@ -125,23 +127,23 @@ commit 86c12ad, ``make grade-place grade-route GRADE_RUN=g8``.
    * - g7
      - g6 with a move allowed only to a leaf 10 ps earlier than the pin
        (``g7_late_flop_moves.patch``)
-     - +64.9
-     - +64.9
+     - +76.6
+     - +76.6
      - +9.2
      - -12.4 to +43.0
      - 262 (321.2 ps)
    * - g8
      - g4, and the output stage held in a region against the east pins
        (commit 86c12ad)
-     - +11.9
-     - +11.9
+     - +24.2
+     - +24.2
      - +7.7
      - -7.3 to +21.2
      - 1,773 (323.8 ps)
    * - grade
      - g4 from a clean build (commit 6b119ee)
-     - +64.8
-     - +64.8
+     - +58.8
+     - +58.8
      - +9.5
      - -12.5 to +42.2, none on the wrong side
      - 183 (318.3 ps)
@@ -159,8 +161,8 @@ on g1, as it must (``make grade-port-clocks GRADE_RUN=g1``, exit 2,
 "3 registers on the wrong side of the mean at the slow corner"). The new step
 (``grade/port_clocks.tcl``) found no leaf within 30 um that arrives at or
 after the mean for the nine capture registers before it, and gave each a
-BUFx2 on its clock pin. The ``pf_ready`` paths gained 27 ps (+40.6 to
-+67.9 ps), and no register is on the wrong side at SS or FF.
+BUFx2 on its clock pin. The ``pf_ready`` paths gained 30 ps (+36.4 to
++66.3 ps), and no register is on the wrong side at SS or FF.
 
 Clock gates (g3 to g5)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -175,7 +177,7 @@ branch of up to two buffer levels takes another 140 ps.
   reached +61.3 ps, past the 50 ps window. Not kept.
 - g4 sizes each late gate up to ICGx3, then ICGx5 (81 sizings on 53 gates).
   The latest gated flop at the tree stage fell from 313.9 to 303.1 ps, flops
-  over 300 ps fell from 707 to 183, and setup rose to +64.8 ps (the array
+  over 300 ps fell from 707 to 183, and setup rose to +58.8 ps (the array
   paths from +41.7 to +83.7 ps). Kept.
 - g5 also took the first buffer out of 20 gated branches, which brought them
   to 290.9 ps at the tree stage but cost 43 ps of setup (+21.8 ps, from the
@@ -190,14 +192,16 @@ arrive by 280 ps. The gates of the elimination rows hang above the leaves, so
 each move made them later, and the tree reached 437.8 ps at the tree stage.
 The run was stopped there. g7 allowed only moves to a leaf 10 ps earlier than
 the pin: 30 flops moved, but 262 flops were over 300 ps after routing against
-183 without the moves. The cause was not traced. Not kept.
+183 without the moves. The cause was not traced. Setup came out 18 ps better
+than in g4 (+76.6 ps), which the moves were not aimed at and which the grade
+does not need. Not kept, because the moves missed their aim.
 
 Output region (g8)
 ~~~~~~~~~~~~~~~~~~
 
 g8 placed the output stage (270 registers, its clock gate and the 291 cells
 between ``pf_ready`` and them) in a 16 um wide region against the east pins,
-and was placed again. The ``pf_ready`` paths fell from +64.8 to +11.9 ps. On the worst of them,
+and was placed again. The ``pf_ready`` paths fell from +58.8 to +24.2 ps. On the worst of them,
 ``pf_ready`` to ``u_assemble.out_flag``, the port's trunk carries a 31 ps hold
 buffer and the register's input two more (63 ps), because the shorter paths
 into registers clocked after the mean now need hold delay at FF. The region
@@ -220,8 +224,8 @@ macros in the east, as in A.
 
 Run ``grade`` (commit 6b119ee, ``make grade-place grade-route``):
 
-- Setup +64.8 ps at SS, the ``pf_ready`` paths into the output words the
-  worst 190 endpoints under +100 ps; the array halves +83.7 ps and more, the
+- Setup +58.8 ps at SS, the ``pf_ready`` paths into the output words the
+  worst 242 endpoints under +100 ps; the array halves +83.7 ps and more, the
   peel step +88.0 ps, macro inputs +80.5 ps. Hold +9.5 ps at FF and +31.4 ps
   at SS. In ``scan_shift`` +581.7 ps setup at SS (flow's timer).
 - 2,523 hold buffers, against 2,557 in g1 with the A tree steps and 3,797

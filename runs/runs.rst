@@ -275,7 +275,7 @@ run decided.
    * - g1
      - 6b119ee, A tree step (POST_CTS_TCL=flow/post_cts.tcl)
      - GDS; sign-off slack, electrical, clocks
-     - +37.7 (sign-off, SS); +40.6 (flow)
+     - +37.7 (sign-off, SS); +36.4 (flow)
      - 0
      - +7.3 ps at FF (sign-off), 2,557 buffers
      - 105 edges by 109 tracks, none short
@@ -305,7 +305,7 @@ run decided.
    * - g4
      - 6b119ee
      - GDS
-     - +64.8 (flow)
+     - +58.8 (flow)
      - 0
      - +9.5 ps at FF (flow), 2,523 buffers
      - 112 edges by 120 tracks, none short
@@ -335,7 +335,7 @@ run decided.
    * - g7
      - 6b119ee with g7_late_flop_moves.patch
      - GDS
-     - +64.9 (flow)
+     - +76.6 (flow)
      - 0
      - +9.2 ps at FF (flow), 2,387 buffers
      - 112 edges by 117 tracks, none short
@@ -345,7 +345,7 @@ run decided.
    * - g8
      - 86c12ad (output region)
      - GDS
-     - +11.9 (flow)
+     - +24.2 (flow)
      - 0
      - +7.7 ps at FF (flow), 1,621 buffers
      - 177 edges by 186 tracks, none short
@@ -355,7 +355,7 @@ run decided.
    * - grade
      - 6b119ee (DEF identical to g4)
      - GDS, routed checks, views, whole sign-off with the record, SIGNOFF PASS
-     - +61.1 (sign-off, SS); +64.8 (flow)
+     - +61.1 (sign-off, SS); +58.8 (flow)
      - 0
      - +7.9 ps at FF (sign-off), 2,523 buffers
      - 112 edges by 120 tracks, none short
@@ -371,7 +371,8 @@ runs b1 and b2q in B stepping, runs b3 and b3f in B stepping identity, and
 the release runs in Release 1.0 and Release 1.1. The 1 GHz grade's baseline
 is in 1 GHz grade baseline and its runs g1 to g8 and grade in 1 GHz grade
 closure. The grade's flow figures are the flow's timer on its own
-parasitics, setup at SS and hold at FF in the functional mode.
+parasitics, read before the constraints, setup at SS and hold at FF in the
+functional mode.
 
 The sign-off command's function checks are recorded in Function checks, the
 choice of ``ELIM_ROWS`` in ELIM_ROWS choice and the decoder's flag rates in
