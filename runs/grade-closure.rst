@@ -252,6 +252,52 @@ Run ``grade`` (commit 6b119ee, ``make grade-place grade-route``):
 No setup or hold violation was left for an ECO stage to fix, and the grade
 needed no RTL change: the ``pf_ready`` skid buffer of the plan was not built.
 
+Worst paths before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The baseline's worst setup endpoints at SS, on the frozen A layout and on run
+``grade``, by the flow's timer (sign-off's parasitics for the A layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Start
+     - A layout at 1.000 ns (ps)
+     - Run grade (ps)
+   * - ``u_assemble.out_beat[0]``
+     - ``pf_ready``
+     - -35.2
+     - +71.7
+   * - ``u_assemble.out_valid``
+     - ``pf_ready``
+     - -33.2
+     - +79.8
+   * - ``u_assemble.out_beat[1]``
+     - ``pf_ready``
+     - -32.8
+     - +62.7
+   * - ``u_lane_x.column_pending[126]``
+     - ``u_lane_x.column_pending[136]``
+     - -25.1
+     - +134.5
+   * - ``u_assemble.out_last``
+     - ``pf_ready``
+     - -24.9
+     - +87.2
+   * - ``u_assemble.u_output_gate.u_icg/ENA``
+     - ``pf_ready``
+     - -20.1
+     - +95.7
+   * - ``u_lane_z.u_peel.peeled[194]``
+     - ``u_lane_z.row_mouth[197]``
+     - -13.4
+     - +136.7
+   * - ``u_assemble.out_word[167]`` (the grade's worst)
+     - ``pf_ready``
+     - +16.1
+     - +58.8
+
 Sign-off
 --------
 
