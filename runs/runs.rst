@@ -362,13 +362,43 @@ run decided.
      - 0 (sampled windows), 0 router violations
      - 9,048.9 um2 of cells, 48.4% routed
      - 1 GHz grade closure
+   * - release A 1.2
+     - ff59cd5 (release 1.2)
+     - GDS from a fresh clone, whole sign-off at --release, SIGNOFF PASS; DEF identical to a9
+     - +75.8 (sign-off, SS)
+     - 0
+     - +12.7 ps at FF (sign-off), 3,797 buffers
+     - as a9
+     - 0 (sampled windows), 0 router violations
+     - as a9
+     - Release 1.2
+   * - release B 1.2
+     - ff59cd5 (release 1.2)
+     - three metal-only changes of the rebuilt A to GDS, whole sign-off at --release, SIGNOFF PASS; DEF identical to b3
+     - +76.2 (sign-off, SS)
+     - 0
+     - +12.7 ps at FF (sign-off)
+     - none (ECO route)
+     - 0 (sampled windows), 0 router violations
+     - as a9
+     - Release 1.2
+   * - release grade 1.2
+     - ff59cd5 (release 1.2)
+     - GDS from a fresh clone, whole sign-off at --release, SIGNOFF PASS; DEF identical to grade
+     - +61.1 (sign-off, SS)
+     - 0
+     - +7.9 ps at FF (sign-off), 2,523 buffers
+     - as grade
+     - 0 (sampled windows, three draws on grade), 0 router violations
+     - as grade
+     - Release 1.2
 
 In the overflow column, "none short" means that every grid edge over the
 router's derated capacity still had free tracks. The clock tree trials are in
 Clock tree design, runs a5 to a7 in A-stepping sign-off, and runs hold1,
 a8, lat1 and a9 in A layout freeze, the ECO trials in B-stepping ECO trial,
 runs b1 and b2q in B stepping, runs b3 and b3f in B stepping identity, and
-the release runs in Release 1.0 and Release 1.1. The 1 GHz grade's baseline
+the release runs in Release 1.0, Release 1.1 and Release 1.2. The 1 GHz grade's baseline
 is in 1 GHz grade baseline and its runs g1 to g8 and grade in 1 GHz grade
 closure. The grade's flow figures are the flow's timer on its own
 parasitics, read before the constraints, setup at SS and hold at FF in the
