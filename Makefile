@@ -10,11 +10,13 @@ include $(PROJECT_ROOT)/flow/xor.mk
 include $(PROJECT_ROOT)/eco/eco.mk
 include $(PROJECT_ROOT)/eco/eco_flow.mk
 include $(PROJECT_ROOT)/grade/grade.mk
+include $(PROJECT_ROOT)/compact/compact.mk
 
 SIGNOFF_CONFIG = signoff/bodkin_dec.toml
 PLACED_DEF = $(FLOW_WORK)/placed.def
 
-.PHONY: lint bench synth place route routed-checks equiv early check signoff signoff-a signoff-b signoff-1ghz
+.PHONY: lint bench synth place route routed-checks equiv early check signoff signoff-a signoff-b signoff-1ghz \
+  signoff-compact
 
 # RTL lint, with the macro models and kit cell models as libraries
 lint:
@@ -67,7 +69,7 @@ routed-checks:
 
 # Whole sign-off of the A stepping from the RTL to GDS, both modes, every corner, with the
 # project's own checks of the routed layout and the reset simulations first
-signoff: signoff-a signoff-b signoff-1ghz
+signoff: signoff-a signoff-b signoff-1ghz signoff-compact
 
 signoff-a: route
 	$(MAKE) routed-checks
@@ -101,3 +103,13 @@ signoff-1ghz:
 	$(MAKE) grade-views grade-views-check
 	$(MAKE) grade-reset-sims
 	signoff run $(SIGNOFF_GRADE_CONFIG) $(SIGNOFF_ARGS)
+
+# The compact derivative: the A stepping's synthesis in the derivative's outline, its own checks,
+# views and reset simulations, and sign-off
+signoff-compact:
+	$(MAKE) compact-place
+	$(MAKE) compact-route
+	$(MAKE) compact-routed-checks
+	$(MAKE) compact-views compact-views-check
+	$(MAKE) compact-reset-sims
+	signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)

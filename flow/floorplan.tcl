@@ -1,5 +1,7 @@
 # Macro placement, pins and keep-outs
 
+source [file join [file dirname [info script]] floorplan_lib.tcl]
+
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,62 +18,6 @@ set halo $::env(MACRO_ROWS_HALO_X)
 set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
 set m4_pitch [expr {([lindex $m4_tracks 1] - [lindex $m4_tracks 0]) / double($dbu)}]
 
-# Find the macros of one role by master and hierarchy
-proc macros_of {block master pattern count} {
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
-      lappend found [$inst getName]
-    }
-  }
-  if {[llength $found] != $count} {
-    error "floorplan: expected $count $master under $pattern, found [llength $found]"
-  }
-  return [lsort -dictionary $found]
-}
-
-# Place a macro, which snaps its pins onto the M4 tracks, then step it back inside the core by
-# whole tracks
-proc place_inside {name x y orient} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set tracks [[$block findTrackGrid [[$block getTech] findLayer M4]] getGridY]
-  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-  place_macro -macro_name $name -location [list $x $y] -orientation $orient
-  set inst [$block findInst $name]
-  set box [$inst getBBox]
-  set step 0
-  if {[$box yMax] > [$core yMax]} {
-    set step [expr {-1 * int(ceil(double([$box yMax] - [$core yMax]) / $pitch))}]
-  } elseif {[$box yMin] < [$core yMin]} {
-    set step [expr {int(ceil(double([$core yMin] - [$box yMin]) / $pitch))}]
-  }
-  $inst setPlacementStatus PLACED
-  if {$step != 0} {
-    lassign [$inst getLocation] location_x location_y
-    $inst setLocation $location_x [expr {$location_y + $step * $pitch}]
-  }
-  $inst setPlacementStatus FIRM
-}
-
-# Give a master's width and height in um
-proc master_size {name} {
-  set master [[ord::get_db] findMaster $name]
-  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
-}
-
-# Count a master's signal pins
-proc signal_pins {name} {
-  set count 0
-  foreach mterm [[[ord::get_db] findMaster $name] getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} {
-      incr count
-    }
-  }
-  return $count
-}
-
 lassign [master_size fakeram7_64x256] row_width row_height
 lassign [master_size fakeram_256x64] col_width col_height
 lassign [master_size fakeram7_256x32] weight_width weight_height
@@ -79,10 +25,7 @@ lassign [master_size fakeregfile_64x64] round_width round_height
 
 # Size each channel from the pins that face it, over the vertical tracks per um
 # on M3, M5 and the two free tracks in three of M7, plus a keep-out on each side
-set tracks_per_um 0.0
-foreach layer {M3 M5 M7} share {1.0 1.0 0.6667} {
-  set tracks_per_um [expr {$tracks_per_um + $share * $dbu / [[$tech findLayer $layer] getPitch]}]
-}
+set tracks_per_um [channel_tracks_per_um]
 set row_channel [expr {2 * [signal_pins fakeram7_64x256] / $tracks_per_um + 2 * $halo}]
 set col_channel [expr {2 * [signal_pins fakeram_256x64] / $tracks_per_um + 2 * $halo}]
 set round_channel [expr {6 * [signal_pins fakeregfile_64x64] / 2 / $tracks_per_um + 2 * $halo}]
@@ -93,20 +36,9 @@ puts [format "Floorplan: channels %.2f um (row form), %.2f um (column form), %.2
 # List the pins of each edge in bus order
 set side_pitch 0.288
 set south_pitch 0.144
-set west_pins [list rd_valid rd_ready rd_last]
-for {set bit 0} {$bit < 4} {incr bit} { lappend west_pins "rd_patch\[$bit\]" }
-for {set bit 0} {$bit < 128} {incr bit} { lappend west_pins "rd_data\[$bit\]" }
-set east_pins [list pf_valid pf_ready pf_last pf_flag pf_basis]
-for {set bit 0} {$bit < 4} {incr bit} { lappend east_pins "pf_patch\[$bit\]" }
-for {set bit 0} {$bit < 64} {incr bit} { lappend east_pins "pf_data\[$bit\]" }
-set south_pins [list reg_clk reg_rst_n reg_req reg_write]
-for {set bit 0} {$bit < 16} {incr bit} { lappend south_pins "reg_addr\[$bit\]" }
-for {set bit 0} {$bit < 32} {incr bit} { lappend south_pins "reg_wdata\[$bit\]" }
-lappend south_pins reg_ack
-for {set bit 0} {$bit < 32} {incr bit} { lappend south_pins "reg_rdata\[$bit\]" }
-lappend south_pins clk rst_n scan_en
-for {set bit 0} {$bit < 16} {incr bit} { lappend south_pins "scan_in\[$bit\]" }
-for {set bit 0} {$bit < 16} {incr bit} { lappend south_pins "scan_out\[$bit\]" }
+set west_pins [edge_pins west]
+set east_pins [edge_pins east]
+set south_pins [edge_pins south]
 set window_width [expr {[llength $south_pins] * $south_pitch + 2 * $halo}]
 
 # Find the macros of each role
@@ -190,82 +122,19 @@ place_inside $south $corner_x $core_y0 R0
 # Place the readout pins west and the frame-tracker pins east, centred at mid-height on the
 # M4 tracks, since a pin off its track leaves the router only wrong-way or off-grid access
 set pin_length 0.24
-set m4_origin [expr {[lindex $m4_tracks 0] / double($dbu)}]
 foreach side {west east} {
-  set names [set ${side}_pins]
-  set y [expr {$mid_y - ([llength $names] - 1) * $side_pitch / 2}]
-  set y [expr {$m4_origin + round(($y - $m4_origin) / $m4_pitch) * $m4_pitch}]
-  set x [expr {$side eq "west" ? $pin_length / 2 : $die_x1 - $pin_length / 2}]
-  foreach name $names {
-    place_pin -pin_name $name -layer M4 -location [list $x $y] -pin_size [list $pin_length 0.024]
-    set y [expr {$y + $side_pitch}]
-  }
+  place_side_pins $side [set ${side}_pins] $side_pitch $mid_y $pin_length
 }
 
 # Place the register port, clocks, resets and scan in the south window, on the M5 tracks
-set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
-set m5_origin [expr {[lindex $m5_tracks 0] / double($dbu)}]
-set m5_pitch [expr {([lindex $m5_tracks 1] - [lindex $m5_tracks 0]) / double($dbu)}]
-set x [expr {($window_x0 + $window_x1) / 2 - ([llength $south_pins] - 1) * $south_pitch / 2}]
-set x [expr {$m5_origin + round(($x - $m5_origin) / $m5_pitch) * $m5_pitch}]
-foreach name $south_pins {
-  place_pin -pin_name $name -layer M5 -location [list $x [expr {$pin_length / 2}]] -pin_size [list 0.024 $pin_length]
-  set x [expr {$x + $south_pitch}]
-}
+place_south_pins $south_pins $south_pitch [expr {($window_x0 + $window_x1) / 2}] $pin_length
 
 # Keep the elimination array in a square region on the mid-line east of the lanes, sized for
 # its cells at the array density. The region holds the array's registers and the unnamed logic
 # that feeds them, traced back to registers, ports and macros, since synthesis keeps
 # hierarchical names on registers only.
-set array_density 0.6
-set queue {}
-foreach inst [$block getInsts] {
-  if {[string match u_elim.* [$inst getName]]} {
-    lappend queue $inst
-    set member([$inst getName]) 1
-  }
-}
-set array_registers [llength $queue]
-set array_cells {}
-while {[llength $queue] > 0} {
-  set inst [lindex $queue end]
-  set queue [lreplace $queue end end]
-  lappend array_cells $inst
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach driver [[$iterm getNet] getITerms] {
-      set source [$driver getInst]
-      if {![$driver isOutputSignal] || [info exists member([$source getName])]} {
-        continue
-      }
-      set master [$source getMaster]
-      if {[$master getType] eq "BLOCK" || [$master isSequential] || [string match u_* [$source getName]]} {
-        continue
-      }
-      set member([$source getName]) 1
-      lappend queue $source
-    }
-  }
-}
-set array_area 0.0
-foreach inst $array_cells {
-  set master [$inst getMaster]
-  set array_area [expr {$array_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-set array_half [expr {sqrt($array_area / $array_density) / 2}]
 set array_x [expr {($window_x1 + $corner_x - 2 * $halo) / 2}]
-set region [odb::dbRegion_create $block array]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round(($array_x - $array_half) * $dbu)}] [expr {round(($mid_y - $array_half) * $dbu)}] \
-  [expr {round(($array_x + $array_half) * $dbu)}] [expr {round(($mid_y + $array_half) * $dbu)}]
-foreach inst $array_cells {
-  $region addInst $inst
-}
-puts [format "Floorplan: array region x %.2f to %.2f um, y %.2f to %.2f um, %d registers and %d other cells, %.0f um2" \
-  [expr {$array_x - $array_half}] [expr {$array_x + $array_half}] [expr {$mid_y - $array_half}] \
-  [expr {$mid_y + $array_half}] $array_registers [expr {[llength $array_cells] - $array_registers}] $array_area]
+array_region $array_x $mid_y 0.6
 
 # Reserve the M7 tracks of the top level
 source [file join [file dirname [info script]] reserve_m7.tcl]

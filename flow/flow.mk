@@ -38,6 +38,11 @@ flow-place:
 flow-finish:
 	$(ORFS) do-cts do-grt do-route do-finish
 
+# Clock tree and global route alone, to judge a placement before detailed routing
+.PHONY: flow-grt
+flow-grt:
+	$(ORFS) do-cts do-grt
+
 flow-gds:
 	$(ORFS) do-gds
 

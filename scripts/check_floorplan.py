@@ -332,7 +332,7 @@ def pin_side(design, box):
     return sides
 
 
-def check_pins(design, macros, report):
+def check_pins(design, macros, report, window_place="between"):
     problems = []
     x1, y1, x2, y2 = design.die
     middle = (y1 + y2) / 2
@@ -376,10 +376,14 @@ def check_pins(design, macros, report):
         window = [(b[0] + b[2]) / 2 for n, u, l, b in signal if n in south_pins]
         west = any(m[2] <= min(window) for m in south_macros)
         east = any(m[0] >= max(window) for m in south_macros)
-        if not (west and east):
+        if window_place == "between" and not (west and east):
             problems.append("the south window does not lie between two south macros")
+        if window_place == "west" and (not south_macros or max(window) >= min(m[0] for m in south_macros)):
+            problems.append("the south window does not lie west of every south macro")
+    where = "between two south macros" if window_place == "between" else "west of every south macro"
     report.result("pin sides", problems,
-                  f"{len(signal)} signal pins; rd_ west and pf_ east at mid-height, the rest in the south window")
+                  f"{len(signal)} signal pins; rd_ west and pf_ east at mid-height, the rest in the south window "
+                  f"{where}")
 
 
 def check_layers(design, report):
@@ -470,6 +474,9 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.5, help="allowed miss of the utilization in points")
     parser.add_argument("--aspect", type=float, help="core width over height (default 1.5)")
     parser.add_argument("--halo", type=float, help="macro keep-out in um (default 2)")
+    parser.add_argument("--pin-window", choices=("between", "west"),
+                        help="where the south pin window lies: between two south macros, or west of them all "
+                             "(default between)")
     args = parser.parse_args()
 
     # Take targets from the command line, else from the flow's settings, else the defaults
@@ -478,7 +485,13 @@ def main():
                                ("halo", "MACRO_ROWS_HALO_X", 2.0)):
         if getattr(args, name) is None:
             setattr(args, name, float(settings[key][0]) if key in settings else default)
-    print(f"check_floorplan: utilization {args.utilization:g}%, aspect {args.aspect:g}, keep-out {args.halo:g} um")
+    if args.pin_window is None:
+        args.pin_window = settings["FLOOR_PIN_WINDOW"][0] if "FLOOR_PIN_WINDOW" in settings else "between"
+    if args.pin_window not in ("between", "west"):
+        print(f"FAIL setup: FLOOR_PIN_WINDOW is {args.pin_window}, not between or west")
+        return 1
+    print(f"check_floorplan: utilization {args.utilization:g}%, aspect {args.aspect:g}, keep-out {args.halo:g} um, "
+          f"pin window {args.pin_window}")
 
     lef_paths = args.lef or sorted(glob.glob(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef/*.lef")))
@@ -500,7 +513,7 @@ def main():
     report = Report()
     check_utilization(design, outline, args.utilization, args.tolerance, args.aspect, report)
     macros = check_macros(design, outline, args.halo, report)
-    check_pins(design, macros, report)
+    check_pins(design, macros, report, args.pin_window)
     check_layers(design, report)
     check_reserved_tracks(design, report)
     check_scan(design, report)

@@ -23,7 +23,7 @@ def m7_tracks():
 
 
 def build_def(macro_orient="N", rd_edge="west", m7_x=None, flop="SDFHx1_ASAP7_75t_L", cell_at=(60000, 30240),
-              signal_layer="M2"):
+              signal_layer="M2", window_x=60000):
     """A placed block: two weight macros on the south edge, a row-form macro above them, pins on
     their edges, the reserved M7 tracks blocked, and a small supply grid."""
     tracks = m7_tracks()
@@ -54,8 +54,8 @@ def build_def(macro_orient="N", rd_edge="west", m7_x=None, flop="SDFHx1_ASAP7_75
         ("rd_data[0]", west_x, 32288, "M4", "( -120 -12 ) ( 120 12 )"),
         ("rd_data[1]", west_x, 32576, "M4", "( -120 -12 ) ( 120 12 )"),
         ("pf_valid", east_x, 32000, "M4", "( -120 -12 ) ( 120 12 )"),
-        ("clk", 60000, 120, "M5", "( -12 -120 ) ( 12 120 )"),
-        ("reg_req", 60144, 120, "M5", "( -12 -120 ) ( 12 120 )"),
+        ("clk", window_x, 120, "M5", "( -12 -120 ) ( 12 120 )"),
+        ("reg_req", window_x + 144, 120, "M5", "( -12 -120 ) ( 12 120 )"),
     ]
     lines.append(f"PINS {len(pins) + 1} ;")
     for name, x, y, layer, rect in pins:
@@ -94,7 +94,7 @@ def build_outline(cell_area=927.9):
 
 class CheckFloorplan(unittest.TestCase):
 
-    def run_checker(self, def_text, outline_text=None):
+    def run_checker(self, def_text, outline_text=None, extra=()):
         # Cell area that brings the small core to 46%
         if outline_text is None:
             macro_area = 2 * 8.36 * 42.0 + 33.25 * 46.8
@@ -106,7 +106,7 @@ class CheckFloorplan(unittest.TestCase):
                 handle.write(def_text)
             with open(outline_path, "w") as handle:
                 handle.write(outline_text)
-            command = [sys.executable, CHECKER, "--def", def_path, "--outline", outline_path]
+            command = [sys.executable, CHECKER, "--def", def_path, "--outline", outline_path, *extra]
             for lef in LEFS:
                 command += ["--lef", os.path.join(LEF_DIR, lef)]
             result = subprocess.run(command, capture_output=True, text=True)
@@ -132,6 +132,20 @@ class CheckFloorplan(unittest.TestCase):
         result = self.run_checker(build_def(rd_edge="east"))
         self.assert_fails(result, "pin sides")
         self.assertIn("rd_valid is on the east", result.stdout)
+
+    def test_window_west_of_the_south_macros(self):
+        # The compact derivative's window, west of every south macro: its own target passes, and
+        # the A stepping's target, a window between two south macros, fails
+        west = build_def(window_x=4000)
+        result = self.run_checker(west, extra=("--pin-window", "west"))
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertIn("west of every south macro", result.stdout)
+        self.assert_fails(self.run_checker(west), "pin sides")
+
+    def test_window_between_macros_fails_the_west_target(self):
+        result = self.run_checker(build_def(), extra=("--pin-window", "west"))
+        self.assert_fails(result, "pin sides")
+        self.assertIn("does not lie west of every south macro", result.stdout)
 
     def test_wire_on_reserved_track_fails(self):
         self.assert_fails(self.run_checker(build_def(m7_x=m7_tracks()[3])), "reserved M7 tracks")

@@ -1,0 +1,14 @@
+# BODKIN-DEC compact derivative, place and route settings
+# The A stepping's settings, changed only where the derivative's reports call for it
+
+COMPACT_CONFIG_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(COMPACT_CONFIG_DIR)/../flow/config.mk
+
+# The derivative's own outline, which A's netlist starts at 55.7% of
+export FLOOR_UTILIZATION = 55.7
+include $(COMPACT_CONFIG_DIR)/outline.mk
+
+# The derivative's floorplan: the round buffer between the macro rows, and the register port,
+# clocks, resets and scan in the south window between two south macros, as in the A stepping
+export MACRO_PLACEMENT_TCL = $(COMPACT_CONFIG_DIR)/floorplan.tcl
+export FLOOR_PIN_WINDOW = between
