@@ -12,3 +12,7 @@ include $(COMPACT_CONFIG_DIR)/outline.mk
 # clocks, resets and scan in the south window between two south macros, as in the A stepping
 export MACRO_PLACEMENT_TCL = $(COMPACT_CONFIG_DIR)/floorplan.tcl
 export FLOOR_PIN_WINDOW = between
+
+# Spares for 2% of the routed cells: run c3 grew from 8,388 um2 of cells at global placement to
+# 9,205 um2 routed, with more hold and repair buffers than the A stepping's 6.5%
+export SPARE_ROUTED_GROWTH = 1.105

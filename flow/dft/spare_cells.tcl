@@ -575,9 +575,12 @@ foreach hook $hook_sites {
 
 # Size for 2% of the routed cell area. The routed run a7 held 8,972 um2 of cells besides spares,
 # taps and fill against 8,422 um2 here, after global placement, because the clock tree, repair
-# and hold buffers come later.
+# and hold buffers come later. A level whose layout grows otherwise sets its own growth.
 set routed_share 0.02
 set routed_growth 1.065
+if {[info exists ::env(SPARE_ROUTED_GROWTH)]} {
+  set routed_growth $::env(SPARE_ROUTED_GROWTH)
+}
 
 # Bring the spare area to the share with groups of extra gates, each with a tie cell, spread on
 # a spiral about 5 um apart around each change's centre
