@@ -16,3 +16,8 @@ export FLOOR_PIN_WINDOW = between
 # Spares for 2% of the routed cells: run c3 grew from 8,388 um2 of cells at global placement to
 # 9,205 um2 routed, with more hold and repair buffers than the A stepping's 6.5%
 export SPARE_ROUTED_GROWTH = 1.105
+
+# Start and end each scan chain on a clock leaf within 20 ps of the mean arrival. In run c4 the
+# chain regrouping ended chain 7 on an array leaf 60.1 ps after sign-off's mean, over the port
+# registers' window of 5% of the period (55.6 ps).
+export SCAN_END_WINDOW_PS = 20

@@ -29,6 +29,16 @@ proc next_scan_input {net depth} {
   return "NULL"
 }
 
+# A level can ask for each chain to start and end on a clock leaf whose flops arrive within a
+# window of the mean, because the scan ports' registers count their budgets from the mean
+set end_window_ps ""
+if {[info exists ::env(SCAN_END_WINDOW_PS)]} {
+  set end_window_ps $::env(SCAN_END_WINDOW_PS)
+  source [file join [file dirname [info script]] .. port_registers.tcl]
+  estimate_parasitics -placement
+  set end_mean_ps [mean_register_arrival]
+}
+
 set links 0
 set ::scan_path_buffers {}
 set leaf_changes_before 0
@@ -73,6 +83,44 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set ordered {}
   foreach leaf $leaves {
     lappend ordered {*}$leaf_members($leaf)
+  }
+
+  # Move the leaf nearest the mean to either end whose leaf arrives outside the window
+  set on_core_clock 0
+  if {$end_window_ps ne ""} {
+    set clocks [get_property [get_pins "[[lindex $members 0] getName]/CLK"] clocks]
+    set on_core_clock [expr {[llength $clocks] > 0 && [get_name [lindex $clocks 0]] eq "clk"}]
+  }
+  if {$on_core_clock && [llength $leaves] > 2} {
+    array unset leaf_offset
+    foreach leaf $leaves {
+      set total 0.0
+      foreach inst $leaf_members($leaf) {
+        set total [expr {$total + [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]}]
+      }
+      set leaf_offset($leaf) [expr {$total / [llength $leaf_members($leaf)] - $end_mean_ps}]
+    }
+    foreach end {end 0} {
+      set leaf [lindex $leaves $end]
+      if {abs($leaf_offset($leaf)) <= $end_window_ps} {
+        continue
+      }
+      set best ""
+      foreach candidate [lrange $leaves 1 end-1] {
+        if {$best eq "" || abs($leaf_offset($candidate)) < abs($leaf_offset($best))} {
+          set best $candidate
+        }
+      }
+      set leaves [lsearch -all -inline -exact -not $leaves $best]
+      set leaves [linsert $leaves $end $best]
+      puts [format "scan restitch: chain %d %s leaf %s at %+.1f ps, replaced by %s at %+.1f ps" $chain \
+        [expr {$end eq "end" ? "last" : "first"}] $leaf $leaf_offset($leaf) \
+        $best $leaf_offset($best)]
+    }
+    set ordered {}
+    foreach leaf $leaves {
+      lappend ordered {*}$leaf_members($leaf)
+    }
   }
 
   # Keep a synchronizer's first stage off the end of the chain
