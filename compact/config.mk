@@ -21,3 +21,7 @@ export SPARE_ROUTED_GROWTH = 1.105
 # chain regrouping ended chain 7 on an array leaf 60.1 ps after sign-off's mean, over the port
 # registers' window of 5% of the period (55.6 ps).
 export SCAN_END_WINDOW_PS = 20
+
+# Size up the clock gates whose flops come out late, as in the 1 GHz grade. Run c5's latest flops
+# arrived at 355.3 ps at SS (A 342.1 ps), behind the array's gates; run c6 brought them to 334.8 ps.
+export CTS_SIZE_LATE_GATES = 1

@@ -1,8 +1,12 @@
 # Clock tree finishing and timing repair
 
-# Hang the macros on the tree and regroup the scan chains by clock leaf
+# Hang the macros on the tree and regroup the scan chains by clock leaf, with the late clock gates
+# sized up first where a level asks for it
 set flow_dir [file dirname [info script]]
 source $flow_dir/size_gated_clocks.tcl
+if {[info exists ::env(CTS_SIZE_LATE_GATES)]} {
+  source $flow_dir/gate_clocks.tcl
+}
 source $flow_dir/hang_macro_clocks.tcl
 if {[[ord::get_db_block] findInst scan_out_buffer_0] ne "NULL"} {
   source $flow_dir/dft/scan_restitch.tcl

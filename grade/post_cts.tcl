@@ -5,7 +5,7 @@
 
 set flow_dir [file join [file dirname [info script]] .. flow]
 source $flow_dir/size_gated_clocks.tcl
-source [file join [file dirname [info script]] gate_clocks.tcl]
+source $flow_dir/gate_clocks.tcl
 source $flow_dir/hang_macro_clocks.tcl
 source [file join [file dirname [info script]] port_clocks.tcl]
 if {[[ord::get_db_block] findInst scan_out_buffer_0] ne "NULL"} {

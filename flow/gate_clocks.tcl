@@ -1,8 +1,8 @@
-# Clock gates of the 1 GHz speed grade sized up
+# Late clock gates sized up
 
 # The tree builder hangs each clock gate on a leaf, and the gated branch behind it (an ICGx1 and
-# up to two levels of buffers) takes about 140 ps more, so the flops of the elimination rows came
-# out up to 324 ps late at SS against the plan's 300 ps aim. An ICGx1 drives the first buffer of
+# up to two levels of buffers) takes about 140 ps more, so in the 1 GHz grade the flops of the
+# elimination rows came out up to 324 ps late at SS against the plan's 300 ps aim. An ICGx1 drives the first buffer of
 # its branch with a 90 ps slew. Each gate whose flops come out later than the aim is sized up,
 # ICGx3 and then ICGx5, which speeds its own output and the buffer after it. Taking the first
 # buffer out of the branch as well (run g5) brought the rows to 291 ps but cost 43 ps of setup
