@@ -60,14 +60,8 @@ if {$round_step + $round_height + 2 * $halo > $between} {
     [expr {$round_step + $round_height + 2 * $halo}] $between]
 }
 
-# Find the macros of each role
+# Find the round buffer
 set round_buffer [macros_of $block fakeregfile_64x64 u_ingest* 6]
-set corrections [macros_of $block fakeram7_64x256 u_assemble* 2]
-foreach lane {x z} {
-  set rows($lane) [macros_of $block fakeram7_64x256 u_lane_$lane* 2]
-  set cols($lane) [macros_of $block fakeram_256x64 u_lane_$lane* 2]
-  set weights($lane) [macros_of $block fakeram7_256x32 u_lane_$lane* 1]
-}
 
 # Stand the round buffer between the macro rows beside ingest, in three stacks of two at
 # mid-height: the west stack back to back with the middle one, its pins facing ingest, and the
@@ -101,30 +95,8 @@ puts [format "Floorplan: round buffer %.2f to %.2f um between the macro rows (%.
 puts [format "Floorplan: corner channel %.2f um, correction macros from %.2f um, %.2f um from the east core edge" \
   [expr {$corner_x - $band_x1}] $corner_x $east_strip]
 
-# Place the X lane along the north edge and the Z lane at the same x along the south edge
-foreach lane {x z} {
-  if {$lane eq "x"} {
-    set row_y [expr {$core_y1 - $row_height}]
-    set col_y [expr {$core_y1 - $col_height}]
-    set weight_y [expr {$core_y1 - $weight_height}]
-  } else {
-    set row_y $core_y0
-    set col_y $core_y0
-    set weight_y $core_y0
-  }
-  lassign $rows($lane) first second
-  place_inside $first $band_x0 $row_y MY
-  place_inside $second [expr {$window_x0 - $row_width}] $row_y R0
-  lassign $cols($lane) first second
-  place_inside $first $col_x0 $col_y MY
-  place_inside $second [expr {$col_x1 - $col_width}] $col_y R0
-  place_inside [lindex $weights($lane) 0] $col_x1 $weight_y MY
-}
-
-# Place the correction macros in the east corners, pins facing assembly
-lassign $corrections north south
-place_inside $north $corner_x [expr {$core_y1 - $row_height}] R0
-place_inside $south $corner_x $core_y0 R0
+# Place the lanes' macros in their bands and the correction macros in the east corners
+place_lane_macros $band_x0 $window_x0 $col_x0 $col_x1 $corner_x
 
 # Place the readout pins west and the frame-tracker pins east at mid-height, and the register
 # port, clocks, resets and scan in the south window

@@ -187,3 +187,42 @@ proc array_region {centre_x centre_y density} {
   return [list [expr {$centre_x - $array_half}] [expr {$centre_y - $array_half}] \
     [expr {$centre_x + $array_half}] [expr {$centre_y + $array_half}]]
 }
+
+# Place each lane's row-form pair, column-form pair and weight macro in its band, the X lane along
+# the north edge and the Z lane at the same x along the south edge, with the pins of a pair facing
+# their shared channel, then the correction macros in the east corners, pins facing assembly
+proc place_lane_macros {band_x0 window_x0 col_x0 col_x1 corner_x} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_y0 [expr {[$core yMin] / double($dbu)}]
+  set core_y1 [expr {[$core yMax] / double($dbu)}]
+  lassign [master_size fakeram7_64x256] row_width row_height
+  lassign [master_size fakeram_256x64] col_width col_height
+  lassign [master_size fakeram7_256x32] weight_width weight_height
+  set corrections [macros_of $block fakeram7_64x256 u_assemble* 2]
+  foreach lane {x z} {
+    set rows [macros_of $block fakeram7_64x256 u_lane_$lane* 2]
+    set cols [macros_of $block fakeram_256x64 u_lane_$lane* 2]
+    set weight [macros_of $block fakeram7_256x32 u_lane_$lane* 1]
+    if {$lane eq "x"} {
+      set row_y [expr {$core_y1 - $row_height}]
+      set col_y [expr {$core_y1 - $col_height}]
+      set weight_y [expr {$core_y1 - $weight_height}]
+    } else {
+      set row_y $core_y0
+      set col_y $core_y0
+      set weight_y $core_y0
+    }
+    lassign $rows first second
+    place_inside $first $band_x0 $row_y MY
+    place_inside $second [expr {$window_x0 - $row_width}] $row_y R0
+    lassign $cols first second
+    place_inside $first $col_x0 $col_y MY
+    place_inside $second [expr {$col_x1 - $col_width}] $col_y R0
+    place_inside [lindex $weight 0] $col_x1 $weight_y MY
+  }
+  lassign $corrections north south
+  place_inside $north $corner_x [expr {$core_y1 - $row_height}] R0
+  place_inside $south $corner_x $core_y0 R0
+}
