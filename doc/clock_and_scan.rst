@@ -52,9 +52,10 @@ Scan chains
 -----------
 
 Every flop is a mux-scan flop (``SDFHx1``, whose only output is ``QN``, so
-each flop inverts the chain). The 11,936 scan flops, spare flops included,
-sit on 16 chains, one clock domain to a chain. Chains 0 to 14 hold the
-``clk`` flops, 789 or 790 each, and chain 15 holds the 88 ``reg_clk`` flops.
+each flop inverts the chain). The scan flops, spare flops included (11,876 in
+run a9), sit on 16 chains, one clock domain to a chain. Chains 0 to 14 hold
+the ``clk`` flops, 785 or 786 each in run a9, and chain 15 holds the 88
+``reg_clk`` flops.
 Shift runs at 100 MHz in mode ``scan_shift``, with ``scan_en`` high.
 
 The chains are stitched twice:
@@ -90,7 +91,7 @@ The figures are from ``make flow-clock-report`` on the routed database of
 run a9, the frozen A layout, one corner at a time with the flow's parasitics
 and the SDC's 5% derates. Sign-off's own figures for the same layout are a
 mean latency of 273.5 ps, 65.4 ps of skew, 32.4 ps of port-register skew and
-37.6 ps of clock slew at TT (README).
+37.6 ps of clock slew at TT (runs/, A layout freeze).
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +166,58 @@ after global routing), against 4,053 in run a7 and 10,216 with the stock
 tree in run full1. Hold repair keeps 100 ps of setup slack where it can
 (runs/, A layout freeze), so none of the ten worst setup paths at SS carries
 a hold cell.
+
+Compact derivative
+------------------
+
+The compact derivative builds its trees with A's settings and steps and two
+more, both set in ``compact/config.mk``:
+
+- Each clock gate whose flops come out later than 280 ps at SS, as the tree
+  step estimates them, is sized up to ICGx3, and to ICGx5 where that is not
+  enough (``flow/gate_clocks.tcl``, the step of the 1 GHz grade). With A's
+  steps alone (run c5) the latest flops came out at 355.3 ps at SS, 13 ps
+  later than in A, behind the array's gates, and the skew was 114.6 ps.
+- Each chain of ``clk`` starts and ends on a clock leaf whose flops arrive
+  within 20 ps of the mean (``SCAN_END_WINDOW_PS``). The end registers drive
+  or take the scan ports, which sign-off holds within 5% of the period of the
+  mean. Run c4 ended chain 7 on an array leaf 60.1 ps after the mean and failed
+  that check.
+
+Its tree in run c6, from ``make flow-clock-report``, beside run a9's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item at SS
+     - A stepping (a9)
+     - Compact derivative (c6)
+   * - ``clk`` latency at the flops
+     - 271 to 342 ps, mean 299
+     - 243 to 335 ps, mean 274
+   * - ``clk`` skew at the flops, SS and FF
+     - 71 ps and 53 ps
+     - 92 ps and 75 ps
+   * - Late spread of the registers on port paths
+     - 59 ps
+     - 45 ps
+   * - Macro clock lead over their registers
+     - 23 to 74 ps
+     - 42 to 78 ps
+   * - Latest capture after launch on a scan link
+     - 28.1 ps
+     - 23.3 ps
+   * - Clock slew at the flops, TT
+     - 38 ps
+     - 37 ps
+   * - Hold buffers
+     - 3,797
+     - 3,490
+
+The clock enters in the south window, as in A, and the smaller core shortens
+the trunk, so the free leaves come out earlier (243 ps against 271 ps), while
+the gated branches behind the array's rows keep their length. The latest flops
+still miss the 300 ps aim, as in A.
 
 Checks after routing
 --------------------

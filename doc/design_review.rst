@@ -367,3 +367,77 @@ grade). Each would break the grade's plan without the fix given for it.
        grade's netlists, with ``FIGURE cycles_per_basis 109`` and
        ``FIGURE latency_cycles 207``, largest 232, as in A (sign-off of run
        grade); the grade has no RTL change
+
+Findings C1 to C5
+-----------------
+
+These cases concern the compact derivative (the specification, The compact
+derivative). Each would break the derivative's plan without the fix given for
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The derivative starts at 55.7%, not A's 46%, and its plan moved the
+       register port, clock, reset and scan pins off the south centre. A
+       floorplan check that holds every level to A's targets fails the
+       derivative, or is loosened for A.
+     - high
+     - The derivative's outline and pin window are its own targets, a stated
+       departure from A's outline. The floorplan check reads each level's
+       targets from its settings, and A's stay as released.
+     - ``make compact-check`` in CI: the derivative's placement passes with
+       its own targets (55.65% against 55.7%, the placement of runs c4 to
+       c6, commit 3dafec2). Run by hand with A's settings, the check fails
+       that placement on utilization. ``make flow-check``
+       holds A to 46% in CI. Run c1's placement, with its window west of
+       every south macro, passes with the ``west`` target, and the checker's
+       tests show each window target failing the other's layout (runs/,
+       compact derivative floorplans)
+   * - C2
+     - A 3:2 die (core 1.513) and a 3:2 core (die 1.487) can't both hold, so
+       one outline check fails.
+     - medium
+     - The core is 3:2, as in A: 245.43 x 163.62 um, in a die of 249.75 x
+       167.94 um (41,943 um2).
+     - The floorplan check's aspect (1.500) on run c6's placement, and
+       sign-off's die-area goal (41,943.0 um2 against at most 42,000 um2,
+       run c6)
+   * - C3
+     - A 28 um spare grid with its points on macros dropped leaves the middle
+       of a 33.25 um macro edge 21.1 um or more from any spare.
+     - medium
+     - Grid points on a macro move to the nearest free row, and clusters are
+       added at the farthest points until the measured coverage holds.
+     - The spare coverage script on run c6's placed and routed DEF: every
+       point within 19.5 um of each type, 18 clusters moved off macros and
+       63 added for coverage, 2.06% of the routed cells (runs/, compact
+       derivative floorplans)
+   * - C4
+     - Without the pin window the row-form pair and the column-form group
+       still need a gap for their keep-outs and a row of spares, and the band
+       overflows the core.
+     - medium
+     - The floorplan script sums the band and stops when it does not fit. The
+       round buffer restacked as three stacks of two between the macro rows
+       is the next candidate.
+     - Run c0: A's script stops on the derivative's outline, 18.55 um short.
+       Run c1, the plan's first floorplan, fitted with 5.36 um to spare but
+       left 2,704 tracks of global route overflow. Runs c3 to c6 use the
+       three stacks of two, with 16.74 um to spare and 127 tracks of
+       overflow in c4 (runs/, compact derivative floorplans)
+   * - C5
+     - The plan's spare cluster named a two-input multiplexer, which the
+       library does not have, so that type's coverage can't be measured.
+     - low
+     - The multiplexer type is an AO22x1 with the cluster's inverter, as in
+       A's script.
+     - The spare coverage script lists AO22x1 among its eleven types on run
+       c6, farthest point 19.1 um

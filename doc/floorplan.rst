@@ -531,7 +531,158 @@ exits with 1 when any fails:
    * - scan flops
      - the design has scan flops and no plain flop or latch
 
+The targets are each level's own. The check reads ``FLOOR_UTILIZATION``,
+``FLOOR_ASPECT``, ``MACRO_ROWS_HALO_X`` and ``FLOOR_PIN_WINDOW`` (``between``
+two south macros, or ``west`` of every south macro) from the level's settings,
+so the compact derivative is held to 55.7% and A to 46% (see `Compact
+derivative`_).
+
 ``tests/scripts/test_check_floorplan.py`` builds a small placed DEF, shows that
 it passes, and shows that each fault (a rotated macro, a pin on the wrong edge,
 a strap on a reserved track, a plain flop, a cell in a keep-out, a signal on
 M8, an outline off 46%) fails its own check and no other.
+and that a window west of every south macro passes the ``west`` target and
+fails the ``between`` one, while the test block's window between two macros
+fails the ``west`` target.
+
+Compact derivative
+------------------
+
+The compact derivative (``bodkin_dec-compact``) lays out the A stepping's
+synthesized netlist, unchanged, in a smaller outline. Its settings are
+``compact/config.mk``, which includes the A settings and changes the outline,
+the floorplan script (``compact/floorplan.tcl``), the floorplan targets, the
+spares' growth, and two steps of the clock tree: the late clock gates are
+sized up as in the 1 GHz grade, and each scan chain starts and ends on a clock
+leaf within 20 ps of the mean arrival (see Clock tree and scan). The power
+grid, taps, reserved M7 tracks, scan, spare placement, clock tree and repair
+are otherwise the A scripts, which find their objects by query and take the
+core from the database.
+
+Outline
+~~~~~~~
+
+The derivative's die must stay within 42,000 um2. As in A, the core is a 3:2
+rectangle in whole sites (0.054 um) and rows (0.270 um), and the die adds
+2.16 um on every side, so a core of height h takes a die of
+(1.5 h + 4.32) x (h + 4.32) um2. The largest core within the goal is 606 rows
+by 4,545 sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A stepping
+     - Compact derivative
+   * - Core
+     - 269.946 x 180.090 um
+     - 245.430 x 163.620 um (4,545 sites, 606 rows)
+   * - Die
+     - 274.266 x 184.410 um, 50,577.4 um2
+     - 249.750 x 167.940 um, 41,943.0 um2
+   * - Standard cells after scan and macros over the core, at the start
+     - 45.97%
+     - 55.65%
+   * - Height between the north and south macro rows
+     - 86.49 um
+     - 70.02 um
+
+A core of 607 rows would be 163.89 um tall and, at 3:2, 245.835 um wide,
+which is not a whole number of sites; rounded to 4,553 sites it needs a die of
+about 42,070 um2. The outline is fixed in ``compact/outline.mk``, and the
+floorplan check holds the derivative to a start of 55.7% within 0.5 points.
+
+Bands
+~~~~~
+
+A's band of macros and channels needs 263.99 um of core width (see
+`Macros`_), 18.55 um more than the derivative's core. A's floorplan script
+stops on the derivative's outline with exactly that shortfall. The macros and
+the channels, which are sized from their pins, cannot shrink, so the
+derivative takes the round buffer off the band instead. Its six register files
+stand as three stacks of two between the macro rows at mid-height, under the
+row-form pair, in the ingest strip's reach. A stack of two is 56.1 um tall
+and fits the 70.0 um between the rows with its keep-outs. The west stack has
+its pins facing ingest, back to back with the middle stack, and the middle and
+east stacks face a shared channel sized, as in A, from their pins.
+
+The bands then keep A's arrangement: the row-form pair, the pin window, the
+column-form pair with the weight macro, the corner channel and the correction
+macros. The floorplan script sums this band before it places anything and
+stops with the missing width when it does not fit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Width
+   * - Ingest strip (14 um of rows and a keep-out)
+     - 16.00 um
+   * - Row-form pair and channel
+     - 88.15 um
+   * - Pin window
+     - 21.28 um
+   * - Column-form pair, channel and weights
+     - 50.51 um
+   * - Corner channel, at least
+     - 14.10 um
+   * - Correction macro
+     - 33.25 um
+   * - East strip (keep-out and 3.4 um of rows)
+     - 5.40 um
+   * - Total
+     - 228.69 um of 245.43 um
+
+The window is centred on the core's middle, as far as the ingest strip allows,
+and the corner channel takes the rest of the width, 22.92 um. The round
+buffer spans 18.16 to 58.29 um, the bands 26.08 to 186.02 um, and the window
+114.23 to 135.51 um. The elimination array's region is placed as in A, centred
+between the window's east edge and the corner channel, 52.5 um on a side.
+
+The plan's first arrangement of the derivative kept the round buffer in two
+stacks of three west of the bands, moved the pin window to the south edge
+below the round buffer, and stood the lanes' weight macros between the macro
+rows west of the array. Its band fitted with 5.36 um to spare, but it did not
+route: the weight macros and the deep gap between the row-form and
+column-form pairs sent the lanes' wires across the east row-form macros on
+M6, and global routing left 2,704 tracks of overflow against 127 to 155 with
+the present floorplan (runs c3 and c4). The trial and its congestion map are in the run record
+(runs/, compact derivative floorplans).
+
+Pins
+~~~~
+
+The pins keep A's edges, order and pitches. Only their positions move with
+the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Position in the derivative
+   * - ``rd_`` pins
+     - west, M4, 0.288 um pitch
+     - centred at mid-height, y = 83.97 um
+   * - ``pf_`` pins
+     - east, M4, 0.288 um pitch
+     - centred at mid-height, y = 83.97 um
+   * - register port, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - south, M5, 0.144 um pitch
+     - window 114.23 to 135.51 um, between the Z lane's row-form and
+       column-form pairs
+
+Running the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make compact-place`` runs the floorplan and placement of the derivative into
+``build/flow/compact/`` (``COMPACT_RUN``) on the A stepping's synthesis, and
+checks that the run's netlist and constraints are A's, byte for byte
+(``compact-netlist``). ``make compact-route`` builds the clock tree and routes,
+``make compact-grt`` stops after global routing, to judge a floorplan, and
+``make compact-check`` runs the floorplan checks with the derivative's targets.
+``scripts/congestion_map.py`` draws a global route's congestion from the
+router's guides (``route.guide``), tile by tile, and gives the demand over the
+capacity of named regions.
+

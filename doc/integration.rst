@@ -373,3 +373,56 @@ clock-to-output arcs, the cell area and the parasitics are those of the
 grade's own layout and differ from run a9's figures above. Take them from the
 grade's views. The notes on the models under `Timing models`_ and on the macro
 models under `Macro models`_ apply to the grade as they stand.
+
+Compact derivative
+------------------
+
+The compact derivative is the A stepping's netlist in a smaller outline. Its
+function, register map, ``ID`` (0xB0DC0A01), clocks, constraints, port
+budgets, supply and pin order are those of the A stepping, so you connect and
+constrain it as described above, and it behaves as A does at every port, cycle
+for cycle. What changes for you is the footprint, where the pins lie along
+their edges, and the figures of its own layout.
+
+Its views are built from the derivative's final layout in
+``build/flow/compact`` and checked with the same read-back as ``views-check``::
+
+    make compact-views
+    make compact-views-check
+
+They go to ``build/views/compact/`` with the same file names and top cell as
+the A stepping's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A stepping
+     - Compact derivative
+   * - Die
+     - 274.266 x 184.410 um (50,577.4 um2)
+     - 249.750 x 167.940 um (41,943.0 um2)
+   * - ``rd_`` pins, west edge, ``rd_valid`` to ``rd_data[127]``
+     - y = 72.924 to 111.516 um
+     - y = 64.668 to 103.260 um
+   * - ``pf_`` pins, east edge, ``pf_valid`` to ``pf_data[63]``
+     - y = 81.852 to 102.588 um
+     - y = 73.596 to 94.332 um
+   * - South window, ``reg_clk`` to ``scan_out[15]``
+     - x = 143.676 to 160.812 um
+     - x = 116.316 to 133.452 um
+   * - ``clk`` pin, south edge
+     - x = 155.916 um
+     - x = 128.556 um
+   * - Mean late clock arrival at the ``clk`` flops, SS
+     - 299.0 ps (run a9)
+     - 273.9 ps (run c6)
+
+The pins keep their layers (M4 on the side edges, M5 on the south edge), their
+pitches and their order, and every pin stays on the same edge as in A. The
+clock still enters in the south window, so the tree's trunk runs north from
+the middle of the south edge as in A. The insertion delays, the mean arrival
+from which the port budgets count, the clock-to-output arcs, the cell area and
+the parasitics are those of the derivative's own layout. Take them from its
+views. The notes under `Timing models`_ and `Macro models`_ apply as they
+stand.

@@ -886,3 +886,69 @@ hold buffers on the ``pf_ready`` trunk, which cost more setup than the wire
 saved. The planned fallback, a two-entry skid buffer that registers
 ``pf_ready`` ahead of its fanout, was not needed, so the grade has no RTL
 change.
+
+The compact derivative
+----------------------
+
+The compact derivative is the A stepping's synthesized netlist, unchanged,
+laid out in a smaller outline, so that a controller can place its slices in
+less area. It is signed off as the level ``bodkin_dec-compact``, with its
+limits in ``signoff/bodkin_dec-compact.limits.toml``: every limit of A and a
+die of at most 42,000 um2, 17% under A's 50,577.4 um2. Because the netlist is
+A's, the function, register map, ``ID`` and the behaviour at every port are
+A's cycle for cycle, and the locked testbench's twelve runs cover it. The A and
+B steppings and the 1 GHz grade still build as released.
+
+The clocks, the constraints (A's SDC files, read unchanged), the modes, the
+port budgets, the pin edges, the layers and reserved M7 tracks, the macros'
+stated power, the IR-drop and SLVT limits, the spare rules and the B
+stepping's hook nets are A's. The outline is the derivative's own, and its
+starting utilization is a departure from A's 46% by design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - A stepping
+     - Compact derivative
+   * - Core, 3:2 in whole sites and rows
+     - 269.946 x 180.090 um
+     - 245.430 x 163.620 um (4,545 sites by 606 rows)
+   * - Die, 2.16 um outside the core on every side
+     - 274.266 x 184.410 um, 50,577.4 um2
+     - 249.750 x 167.940 um, 41,943.0 um2, at most 42,000 um2
+   * - Standard cells after scan and macros over the core, at the start
+     - 46% within 0.5 points
+     - 55.7% within 0.5 points
+   * - Register port, clocks, resets and scan
+     - south window between two south macros
+     - south window between two south macros
+
+The core is the largest 3:2 rectangle of whole sites and rows whose die stays
+within the goal. A core of h um takes a die of (1.5 h + 4.32) x (h + 4.32) um2,
+and 606 rows (163.62 um) give 245.43 um, exactly 4,545 sites. The next row
+would need a die of about 42,070 um2. With A's 8,097.2 um2 of standard cells
+after scan and 14,252.3 um2 of macros, the core starts at 55.7%, and the placed
+cells outside the macros fill 34% of the free core in run c6.
+
+The floorplan keeps A's arrangement of the lanes, the elimination array on the
+mid-line and the correction macros in the east corners. A's band of macros and
+channels needs 264.0 um of core width against the derivative's 245.4 um, so
+the six round-buffer register files leave the band and stand between the
+macro rows as three stacks of two, each 56.1 um tall in the 70.0 um between
+the rows. The band then needs 228.7 um and the corner channel takes the rest.
+The floorplan guide (Compact derivative) gives the band, the pins and the
+first arrangement that was tried and dropped. The clock enters in the south
+window, as in A.
+
+The placement and global route were judged against A's (overflow, wire length,
+the congestion map by region and setup at SS) before routing. The spares follow
+A's measured rule, at least 2.00% of the derivative's own routed cell area with
+every point of the core within 20 um of each type, and the ``step_enable``
+paths keep their 100 ps setup reserve at SS, so that the derivative can take
+the B changes by metal. Its IR drop is held to 2% of the supply with A's macro
+power (3.0 mW on each 64x256 or 256x64 macro and 1.2 mW on each other macro),
+although the cells' power density outside the macros rises by about a third
+(25,905 um2 of free core against A's 34,362 um2). A path that cells and
+placement can't close would need an RTL change as a patch on a copy of the A
+RTL, as for the speed grade. The derivative needed none.

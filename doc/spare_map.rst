@@ -52,3 +52,18 @@ take the B stepping's changes by metal as A does. The map is regenerated with
 doc/spare_map_1ghz.inc``.
 
 .. include:: spare_map_1ghz.inc
+
+Compact derivative
+------------------
+
+The compact derivative places its spares by the same script on its own
+placement, sized from its own growth from placement to routing, and carries
+2,093 spare cells in 143 clusters and groups, 114 of them scan flops on its
+chains. They are 2.06% of the derivative's routed cell area (the
+specification, The compact derivative), with every point of the core within
+19.5 um of each type, so the derivative can take the B stepping's changes by
+metal as A does. The map is regenerated with ``--def
+build/flow/compact/results/asap7/bodkin_dec/base/6_final.def --out
+doc/spare_map_compact.inc``.
+
+.. include:: spare_map_compact.inc

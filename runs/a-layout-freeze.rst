@@ -298,6 +298,39 @@ minutes each on 4 threads), and both passed::
 That is three draws of 107 windows. They may overlap, so at most 321 of the
 532 windows have been checked, and the whole die has not.
 
+Further figures of run a9
+-------------------------
+
+The sign-off report and the project's checks of run a9 also give these
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run a9
+   * - Constraint checks (sdc, constrained, exceptions, crossings, slack)
+     - pass in both modes, with ``reg_clk`` at 100 MHz asynchronous to
+       ``clk`` and an uncertainty of 35 ps for setup and 8 ps for hold
+   * - Die area
+     - 50,577 um2, the locked goal (at most 50,578 um2)
+   * - SLVT share (``scripts/check_slvt_share.py``)
+     - 435 of 62,099 logic cells, 0.70%
+   * - Static IR drop
+     - 0.70% (4.9 mV), with 100.0 mW on the macros, their Liberty power plus
+       the stated 3.0 or 1.2 mW each
+   * - Scan chains (``make scan-check``)
+     - 11,876 scan flops, spares included, on 16 chains, and a random
+       pattern shifts through every chain (33 passed)
+   * - Syndrome check
+     - every unflagged correction of the twelve bench runs reproduces its
+       syndrome, on the RTL and on both netlists, and in the model's tests
+   * - Equivalence and RTL match
+     - the routed netlist is proved equal to the synthesized one, and the RTL
+       match is proved for all but 29 of 38,282 compare points, which rest on
+       20,000 random cycles. Both hold ``scan_en`` at 0 and leave the scan
+       outputs out.
+
 Not checked
 -----------
 

@@ -8,6 +8,10 @@ bit (8 spare gates, a spare scan flop and a buffer among them). The ECO, its
 trial and the choice of routing are in B-stepping ECO trial. This record
 covers B's sign-off.
 
+B has its own sign-off configuration, ``signoff/bodkin_dec-b.toml``, with the
+same locked limits as A, a ``[frozen]`` table that starts from A's routed DEF,
+and goals of no added, removed, moved or resized cell.
+
 First sign-off, run b1
 ----------------------
 

@@ -242,9 +242,10 @@ Run ``grade`` (commit 6b119ee, ``make grade-place grade-route``):
   layout.
 - ``make grade-routed-checks`` passes: hook nets 4 of 4; spares 180.2 um2,
   2.03% of 8,868.8 um2 of routed cells, every point within 19.6 um of each
-  type; SLVT 1,648 of 61,204 logic cells (2.69%); no shape on the 1,429
-  reserved M7 tracks; the ``step_enable`` reserve +385.7 ps at 1.000 ns
-  (``u_elim.columns_left[5]``), against 100 ps; 16 scan chains shift.
+  type (``scripts/spare_coverage.py --min-share 2.0``); SLVT 1,648 of 61,204
+  logic cells (2.69%); no shape on the 1,429 reserved M7 tracks; the
+  ``step_enable`` reserve +385.7 ps at 1.000 ns (``u_elim.columns_left[5]``),
+  against 100 ps; 11,876 scan flops shift on 16 chains.
 - ``make grade-views grade-views-check``: 42 passed. The reset simulations
   pass on the grade's synthesized netlist (338 checks) and its routed netlist
   (258 checks).
@@ -301,8 +302,8 @@ The baseline's worst setup endpoints at SS, on the frozen A layout and on run
 Sign-off
 --------
 
-``signoff run signoff/bodkin_dec-1ghz.toml -j 8 --record`` on run ``grade``
-(23 minutes)::
+``signoff run signoff/bodkin_dec-1ghz.toml -j 8 --record`` on run ``grade``,
+at commit 16c4b72 (23 minutes)::
 
     SIGNOFF PASS bodkin_dec-1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -335,6 +336,9 @@ Sign-off
    * - Cells
      - 49,832 synthesized, 61,204 placed, 9,048.9 um2
      - 51,540 synthesized, 62,099 placed, 9,117.1 um2
+   * - Die, against the locked goal of at most 50,578 um2
+     - 50,577.4 um2, the A outline
+     - the same
    * - DRC, LVS, routing
      - no marker in the 107 sampled windows; LVS and routing pass
      - the same
@@ -348,7 +352,7 @@ Sign-off
        random cycles for 592 of 38,281 compare points; the project's proof
        of the placed netlist against the RTL (``make grade-equiv``) ends
        equivalent (exit 0)
-     - 30 of 38,284 compare points on random cycles
+     - 29 of 38,282 compare points on random cycles
 
 Two more DRC draws on the same layout, ``signoff run
 signoff/bodkin_dec-1ghz.toml --only drc --seed 2`` and ``--seed 3`` (18

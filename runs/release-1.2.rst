@@ -75,8 +75,8 @@ The project's own checks in the same run:
   netlist.
 
 CI (``.ci/run``) in a fresh clone of commit 07936c4, which holds the same
-scripts and steps, with an empty home folder: 28 passed, 0 failed in 18
-minutes 29 seconds.
+scripts and steps, with an empty home folder and two DRC draws running beside
+it: 28 passed, 0 failed in 18 minutes 29 seconds.
 
 Not checked
 -----------

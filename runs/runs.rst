@@ -392,6 +392,66 @@ run decided.
      - 0 (sampled windows, three draws on grade), 0 router violations
      - as grade
      - Release 1.2
+   * - c0
+     - 8f4dc82 (A's floorplan script)
+     - floorplan: the band sum stops, 18.55 um short
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 249.75 x 167.94 um, 55.65%
+     - Compact derivative floorplans
+   * - c1
+     - 8f4dc82 (plan's first floorplan)
+     - global route
+     - -121.1 (flow, after global route)
+     - -16,908.5
+     - 3,825 buffers through global route
+     - 2,498 edges by 2,704 tracks, none short
+     - not run
+     - 249.75 x 167.94 um, 55.65%
+     - Compact derivative floorplans
+   * - c3
+     - 8f4dc82 (round buffer between the rows)
+     - GDS, sign-off's slack and electrical checks
+     - +125.1 (sign-off, SS); +111.6 (flow)
+     - 0
+     - +11.5 ps (sign-off), 6,330 buffers
+     - 152 edges by 155 tracks, none short
+     - 0 router violations
+     - 9,205.4 um2 of cells routed, spares 1.94%
+     - Compact derivative floorplans
+   * - c4
+     - 3dafec2 (spares for the derivative's growth)
+     - GDS, routed checks, views, whole sign-off, SIGNOFF FAIL on clocks
+     - +141.3 (sign-off, SS); +121.5 (flow)
+     - 0
+     - +11.1 ps (sign-off), 4,219 buffers
+     - 123 edges by 127 tracks, none short
+     - 0 (sampled windows), 0 router violations
+     - 9,010.4 um2 of cells routed, spares 2.05%
+     - Compact derivative floorplans
+   * - c5
+     - 42e4022 (scan chain ends near the mean)
+     - GDS from c4's placement, routed checks, whole sign-off, SIGNOFF PASS
+     - +121.5 (sign-off, SS); +108.9 (flow)
+     - 0
+     - +11.0 ps at FF (sign-off), 4,414 buffers
+     - as c4
+     - 0 (sampled windows), 0 router violations
+     - 9,017.4 um2 of cells routed, spares 2.05%
+     - Compact derivative floorplans
+   * - c6
+     - c28aa51 (late clock gates sized up)
+     - GDS from c4's placement, routed checks, whole sign-off with the record, SIGNOFF PASS; c7 rebuilt it byte for byte
+     - +120.4 (sign-off, SS); +106.1 (flow)
+     - 0
+     - +11.0 ps at FF (sign-off), 3,490 buffers
+     - as c4
+     - 0 (sampled windows, three draws), 0 router violations
+     - 9,137.4 um2 of cells, 58.7% routed, spares 2.06%
+     - Compact derivative floorplans
 
 In the overflow column, "none short" means that every grid edge over the
 router's derated capacity still had free tracks. The clock tree trials are in
@@ -400,7 +460,8 @@ a8, lat1 and a9 in A layout freeze, the ECO trials in B-stepping ECO trial,
 runs b1 and b2q in B stepping, runs b3 and b3f in B stepping identity, and
 the release runs in Release 1.0, Release 1.1 and Release 1.2. The 1 GHz grade's baseline
 is in 1 GHz grade baseline and its runs g1 to g8 and grade in 1 GHz grade
-closure. The grade's flow figures are the flow's timer on its own
+closure. The compact derivative's runs c0 to c7 are in Compact derivative
+floorplans. The grade's flow figures are the flow's timer on its own
 parasitics, read before the constraints, setup at SS and hold at FF in the
 functional mode.
 

@@ -44,3 +44,18 @@ bodkin_dec-b,setup_slack_ns,0.076185
 bodkin_dec-b,synth_cells,49240
 bodkin_dec-b,timed_endpoints,52570
 bodkin_dec-b,wire_length_um,733057
+bodkin_dec-compact,bench_cycles_per_basis,109
+bodkin_dec-compact,bench_latency_cycles,207
+bodkin_dec-compact,cell_area_um2,9137.42
+bodkin_dec-compact,core_area_um2,40157.3
+bodkin_dec-compact,die_area_um2,41943
+bodkin_dec-compact,excepted_endpoints,348
+bodkin_dec-compact,exceptions,26
+bodkin_dec-compact,hold_slack_ns,0.011046
+bodkin_dec-compact,max_delays_ns,1.111
+bodkin_dec-compact,period_ns,1.111
+bodkin_dec-compact,power_mw,105.032
+bodkin_dec-compact,setup_slack_ns,0.120367
+bodkin_dec-compact,synth_cells,51540
+bodkin_dec-compact,timed_endpoints,52568
+bodkin_dec-compact,wire_length_um,704758
