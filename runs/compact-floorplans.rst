@@ -308,6 +308,20 @@ and c4 differ by 2,111 for the same floorplan, because the four
 extra spare groups moved the placement and the hold repair after the tree
 starts from different paths. Sign-off's hold slack of both passes.
 
+The final layout
+----------------
+
+.. image:: ../doc/images/compact_routed.png
+   :width: 480
+   :alt: Routed layout of the compact derivative, run c6
+
+The picture shows run c6 after routing, drawn from its DEF (``make
+flow-routed-image`` with the run's folder and the derivative's settings,
+scaled to 960 pixels). The round buffer stands in three stacks of two between
+the macro rows in the west, the register port's window lies on the south edge
+between the Z lane's row-form and column-form pairs, and the array's region
+sits on the mid-line west of the correction macros.
+
 Congestion by region
 --------------------
 
