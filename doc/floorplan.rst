@@ -673,6 +673,19 @@ the outline:
      - window 114.23 to 135.51 um, between the Z lane's row-form and
        column-form pairs
 
+Power grid
+~~~~~~~~~~
+
+The derivative's grid is built by A's script on its own core, with A's
+pitches: the M8 and M9 mesh, 5.4 um for each net, is the block's supply pin,
+the M6 straps lie under the M8 lines so that the stacks land, the M7 straps
+use the two free tracks after each reserved one, and each macro has its own
+M5 and M6 grid. The grid check after the floorplan finds an M8 line over every
+M6 strap and no supply shape on a reserved M7 track. In run c6 it counts 4,964
+M6, 3,868 M7 and 3,300 M8 shapes of ``VDD``, and 1,301 of the 3,902 M7 tracks
+are reserved across the die. Sign-off's grid check passes, and the static IR
+drop is 0.75% of the supply with A's macro power (A 0.70%).
+
 Running the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -197,8 +197,10 @@ endpoints, 16 chains shift. Its whole sign-off with ``--record`` passed::
     PASS  drc          3 of 3 items passed, 1348 s
     SIGNOFF PASS bodkin_dec-compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-DRC with ``--seed 2`` passed on the same layout (each draw
-checks 107 of the die's windows).
+DRC with ``--seed 2`` and ``--seed 3`` (``signoff run
+signoff/bodkin_dec-compact.toml --only drc --seed N``) passed on the same
+layout. Each draw checks 85 of the die's 425 windows, so at most 255 have
+been checked over the three draws.
 
 .. list-table:: Sign-off of run c6, beside run a9's
    :header-rows: 1
