@@ -249,7 +249,14 @@ The derivative's cells draw the same power as A's in 17% less area. Its IR
 drop rises from 0.70% to 0.75% of the supply, well within 2%. The
 equivalence proof of its placed netlist (``make compact-equiv``) is complete
 (exit 0), and both reset simulations pass (338 checks on the synthesized
-netlist, 258 on the routed one). No ECO stage and no RTL change were needed.
+netlist, 258 on the routed one).
+
+No ECO stage and no RTL change were needed. The one violation of the routed
+layouts, c4's scan port register, came from a choice that the tree step makes,
+so it was fixed in that step and the layout was rerun from its placement
+(eight minutes) rather than rewired on the routed database. Run c6 left no
+violation. Release 1.3 rebuilt c6 byte for byte from a fresh clone and signed
+it off at ``--release`` (runs/, Release 1.3).
 
 .. list-table:: Global route and routing, against A's run a9
    :header-rows: 1
