@@ -38,10 +38,29 @@ b-synth:
 	SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_EXE) $(TOOLS_ROOT)/build/b/tools/synth.tcl $(B_SYNTH_DIR) 2>&1 | tee $(B_SYNTH_DIR)/synth.log
 	test -s $(B_SYNTH_DIR)/bodkin_dec.v
 
+# Synthesis of the low-power derivative's patched copy, redone only when the copy's sources, the
+# script or the constraints differ in content from those of the last synthesis
+LP_SYNTH_COPY = $(TOOLS_ROOT)/build/lp
+LP_SYNTH_DIR = $(LP_SYNTH_COPY)/synth
+.PHONY: lp-synth
+lp-synth:
+	@test -f $(LP_SYNTH_COPY)/tools/synth.tcl || { echo "lp-synth: run make lp-rtl first"; exit 1; }
+	mkdir -p $(LP_SYNTH_DIR)
+	cd $(LP_SYNTH_COPY) && find rtl tools flow -type f | LC_ALL=C sort | xargs sha256sum > $(LP_SYNTH_DIR)/inputs.new
+	@if [ -s $(LP_SYNTH_DIR)/bodkin_dec.v ] && cmp -s $(LP_SYNTH_DIR)/inputs.new $(LP_SYNTH_DIR)/inputs.sha256; then \
+	  rm $(LP_SYNTH_DIR)/inputs.new; echo "lp-synth: $(LP_SYNTH_DIR)/bodkin_dec.v is of these sources"; \
+	else \
+	  rm -f $(LP_SYNTH_DIR)/inputs.sha256 $(LP_SYNTH_DIR)/bodkin_dec.v; \
+	  SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_EXE) $(LP_SYNTH_COPY)/tools/synth.tcl $(LP_SYNTH_DIR) 2>&1 | tee $(LP_SYNTH_DIR)/synth.log \
+	    && test -s $(LP_SYNTH_DIR)/bodkin_dec.v && mv $(LP_SYNTH_DIR)/inputs.new $(LP_SYNTH_DIR)/inputs.sha256; \
+	fi
+	test -s $(LP_SYNTH_DIR)/inputs.sha256
+
 # Equivalence of a placed netlist with the RTL
 EQUIV_DIR ?= $(TOOLS_ROOT)/build/equiv
 EQUIV_DEF ?=
 EQUIV_BUDGET_S ?= 900
+EQUIV_RTL ?= $(RTL_SOURCES)
 EQUIV_LIBS = $(strip $(foreach flavour,LVT RVT SLVT, \
   $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
   $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
@@ -65,7 +84,7 @@ equiv-reference: $(SYNTH_NETLIST)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_EXE) ref --top bodkin_dec $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  $(addprefix --blackbox ,$(KIT_MACROS)) --remove-port scan_out --threads $(TOOL_THREADS) \
-	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_SOURCES) $(MACRO_MODELS)
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) $(MACRO_MODELS)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 
 # Placed netlist without the scan outputs
@@ -108,8 +127,10 @@ bench-sim:
 
 # Control outputs after reset, in the four-state simulator, on the RTL and the netlist
 .PHONY: reset-sim reset-sim-netlist
+RESET_RTL_DIR ?= $(TOOLS_ROOT)/rtl
+RESET_RTL_OUT ?= $(TOOLS_ROOT)/build/reset_sim
 reset-sim:
-	SIM_EXE=$(SIM_EXE) bash $(TOOLS_DIR)/reset_sim.sh --out $(TOOLS_ROOT)/build/reset_sim
+	SIM_EXE=$(SIM_EXE) bash $(TOOLS_DIR)/reset_sim.sh --rtl $(RESET_RTL_DIR) --out $(RESET_RTL_OUT)
 
 RESET_NETLIST_DIR ?= $(TOOLS_ROOT)/build/reset_sim_netlist
 reset-sim-netlist: $(SYNTH_NETLIST)
