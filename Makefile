@@ -11,12 +11,14 @@ include $(PROJECT_ROOT)/eco/eco.mk
 include $(PROJECT_ROOT)/eco/eco_flow.mk
 include $(PROJECT_ROOT)/grade/grade.mk
 include $(PROJECT_ROOT)/compact/compact.mk
+include $(PROJECT_ROOT)/lp/lp.mk
+include $(PROJECT_ROOT)/tools/gate_check.mk
 
 SIGNOFF_CONFIG = signoff/bodkin_dec.toml
 PLACED_DEF = $(FLOW_WORK)/placed.def
 
 .PHONY: lint bench synth place route routed-checks equiv early check signoff signoff-a signoff-b signoff-1ghz \
-  signoff-compact
+  signoff-compact signoff-lp
 
 # RTL lint, with the macro models and kit cell models as libraries
 lint:
@@ -69,7 +71,7 @@ routed-checks:
 
 # Whole sign-off of the A stepping from the RTL to GDS, both modes, every corner, with the
 # project's own checks of the routed layout and the reset simulations first
-signoff: signoff-a signoff-b signoff-1ghz signoff-compact
+signoff: signoff-a signoff-b signoff-1ghz signoff-compact signoff-lp
 
 signoff-a: route
 	$(MAKE) routed-checks
@@ -113,3 +115,15 @@ signoff-compact:
 	$(MAKE) compact-views compact-views-check
 	$(MAKE) compact-reset-sims
 	signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+
+# The low-power derivative: its patched sources and their synthesis, its own layout in the A
+# outline, the gating check of the twelve bench runs, its own checks, views and reset
+# simulations, and sign-off
+signoff-lp:
+	$(MAKE) lp-place
+	$(MAKE) lp-route
+	$(MAKE) lp-gate-check
+	$(MAKE) lp-routed-checks
+	$(MAKE) lp-views lp-views-check
+	$(MAKE) lp-reset-sims
+	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)

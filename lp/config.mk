@@ -1,0 +1,8 @@
+# BODKIN-DEC low-power derivative, place and route settings
+# The A stepping's settings, changed only where the derivative's reports call for it
+
+LP_CONFIG_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(LP_CONFIG_DIR)/../flow/config.mk
+
+# The A stepping's outline, after the outline that the derivative's netlist would size
+include $(LP_CONFIG_DIR)/outline.mk
