@@ -131,3 +131,24 @@ flow-worst-paths:
 	    FLOW_CORNER=$$corner FLOW_DB=$(FLOW_RESULTS)/6_final.odb FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	    FLOW_PATHS=10 FLOW_REPORT=$(FLOW_WORK)/worst_paths_$$corner.rpt || exit 1; \
 	done
+
+# Setup slack of each macro clock gate's enable on the placed design at the slow corner
+.PHONY: flow-gate-enables
+flow-gate-enables:
+	@test -f $(FLOW_DB) || { echo "flow: no database at $(FLOW_DB)"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/report_gate_enables.tcl RUN_LOG_NAME_STEM=3_gate_enables \
+	  FLOW_DB=$(FLOW_DB) FLOW_REPORT=$(FLOW_REPORT)
+
+# Detailed routing and the final database of a run whose clock tree and global route are done
+.PHONY: flow-detail
+flow-detail:
+	$(ORFS) do-route do-finish
+
+# Hold buffers of the routed design by launch and capture group, at the fast corner
+.PHONY: flow-hold-report
+flow-hold-report:
+	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "flow: no routed database in $(FLOW_RESULTS)"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/report_hold_buffers.tcl RUN_LOG_NAME_STEM=6_hold_buffers \
+	  FLOW_CORNER=fast FLOW_DB=$(FLOW_RESULTS)/6_final.odb FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  FLOW_REPORT=$(FLOW_WORK)/hold_buffers.rpt
+	head -40 $(FLOW_WORK)/hold_buffers.rpt

@@ -103,7 +103,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {[regexp {^(clknet_|macro_clock_)} [[$iterm getNet] getName]] || [[$iterm getNet] getName] in {clk reg_clk}} {
+    if {[regexp {clk$} [[$iterm getMTerm] getName]]} {
       lappend clock_pins $pin
     } else {
       lappend input_pins $pin
