@@ -342,11 +342,25 @@ in A and c1 the round buffer), the row-form pair's channel over the whole
 height, the height between the macro rows over the bands, the corner channel
 and assembly's strip east of it::
 
-    python3 scripts/congestion_map.py --guide build/flow/c4/results/asap7/bodkin_dec/base/route.guide \
-      --def build/flow/c4/placed.def --out doc/images/congestion_compact.png \
+    python3 scripts/congestion_map.py --guide build/flow/c6/results/asap7/bodkin_dec/base/route.guide \
+      --def build/flow/c6/placed.def --out doc/images/congestion_compact.png --title compact \
       --region west_zone=2.16,2.16,26.08,165.78 --region row_channel=59.33,2.16,80.98,165.78 \
       --region between_rows=26.08,48.96,208.94,118.98 --region corner_channel=186.02,2.16,208.94,165.78 \
       --region assembly=208.94,2.16,247.59,165.78
+
+A's map takes ``--guide`` and ``--def`` of run main (a9) with ``--title main
+--region west_zone=2.16,2.16,53.45,182.25 --region
+row_channel=86.70,2.16,108.35,182.25 --region
+between_rows=53.45,48.96,233.46,135.41 --region
+corner_channel=213.39,2.16,233.46,182.25 --region
+assembly=233.46,2.16,272.106,182.25``, and c1's those of run c1 with
+``--title c1`` and the same regions cut to its core (``west_zone`` and
+``row_channel`` to 165.78 um, ``between_rows=53.45,48.96,208.94,118.98``,
+``corner_channel=193.43,2.16,208.94,165.78``,
+``assembly=208.94,2.16,247.59,165.78``). Run c1 was rebuilt for the redrawn
+picture from committed files up to global route (``compact/config.mk`` of
+commit 8f4dc82 with ``runs/compact_trials/c1_floorplan.tcl``, four threads),
+and gave the recorded placed DEF, route guides and overflow byte for byte.
 
 .. list-table:: Mean of horizontal and vertical demand over capacity, and the share of hot tiles
    :header-rows: 1
@@ -355,37 +369,46 @@ and assembly's strip east of it::
      - A (a9)
      - c1
      - c4
+     - c6
    * - West zone
      - 0.07 / 0.06, 0.0%
      - 0.17 / 0.20, 0.6%
+     - 0.07 / 0.05, 0.0%
      - 0.07 / 0.05, 0.0%
    * - Row-form channel
      - 0.50 / 0.55, 14.1%
      - 0.62 / 0.68, 27.3%
      - 0.53 / 0.61, 14.4%
+     - 0.53 / 0.61, 15.9%
    * - Between the macro rows
      - 0.53 / 0.49, 11.9%
      - 0.66 / 0.69, 28.8%
      - 0.61 / 0.51, 7.5%
+     - 0.61 / 0.51, 6.8%
    * - Corner channel
      - 0.30 / 0.45, 19.6%
      - 0.41 / 0.59, 32.3%
      - 0.34 / 0.40, 12.1%
+     - 0.33 / 0.39, 9.7%
    * - Assembly strip
      - 0.17 / 0.26, 10.4%
      - 0.29 / 0.33, 7.6%
      - 0.27 / 0.33, 8.0%
+     - 0.27 / 0.33, 8.7%
    * - Whole core
      - 0.30 / 0.27, 5.2%
      - 0.42 / 0.42, 11.2%
      - 0.38 / 0.32, 4.8%
+     - 0.38 / 0.32, 4.5%
 
 A's guides are those of run a9's global route. The maps are
 ``doc/images/congestion_a.png``, ``congestion_c1.png`` and
-``congestion_compact.png`` (blue 0, green 0.5, yellow 0.8, red 1.0 and above;
-macros outlined in white; each die drawn 800 pixels wide). In run c4 the
-hot tiles lie in the row-form channel and in assembly's strip,
-as in A; c1's hot column over the weight macros is gone.
+``congestion_compact.png``, the last from run c6 (blue 0, green 0.5, yellow
+0.8, red 1.0 and above, with the scale printed under the colour bar; macros
+outlined in white; each die drawn 800 pixels wide). Run c4's folder is gone,
+so its column stands as recorded. In runs c4 and c6 the hot tiles lie in the
+row-form channel, the corner channel and assembly's strip, as in A; c1's hot
+column over the weight macros is gone.
 
 .. image:: ../doc/images/congestion_a.png
    :width: 45%

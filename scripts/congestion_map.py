@@ -22,6 +22,31 @@ HOT_UTILIZATION = 0.9
 # colour ramp stops
 RAMP = [(0.0, (0, 0, 110)), (0.5, (0, 170, 60)), (0.8, (250, 220, 0)), (1.0, (220, 0, 0))]
 LEGEND_TOP = 1.2
+LEGEND_LABELS = (0.0, 0.2, 0.4, 0.6, 0.8, 1.0, 1.2)
+LEGEND_NAME = "utilization"
+FONT_SCALE = 3
+# 5 x 7 glyphs for the legend, one string a row
+FONT = {
+    "0": (".###.", "#...#", "#...#", "#...#", "#...#", "#...#", ".###."),
+    "1": ("..#..", ".##..", "..#..", "..#..", "..#..", "..#..", ".###."),
+    "2": (".###.", "#...#", "....#", "...#.", "..#..", ".#...", "#####"),
+    "3": ("#####", "...#.", "..#..", "...#.", "....#", "#...#", ".###."),
+    "4": ("...#.", "..##.", ".#.#.", "#..#.", "#####", "...#.", "...#."),
+    "5": ("#####", "#....", "####.", "....#", "....#", "#...#", ".###."),
+    "6": ("..##.", ".#...", "#....", "####.", "#...#", "#...#", ".###."),
+    "7": ("#####", "....#", "...#.", "..#..", ".#...", ".#...", ".#..."),
+    "8": (".###.", "#...#", "#...#", ".###.", "#...#", "#...#", ".###."),
+    "9": (".###.", "#...#", "#...#", ".####", "....#", "...#.", ".##.."),
+    ".": ("..", "..", "..", "..", "..", "##", "##"),
+    "a": (".....", ".....", ".###.", "....#", ".####", "#...#", ".####"),
+    "i": (".#.", "...", "##.", ".#.", ".#.", ".#.", "###"),
+    "l": ("##.", ".#.", ".#.", ".#.", ".#.", ".#.", "###"),
+    "n": (".....", ".....", "#.##.", "##..#", "#...#", "#...#", "#...#"),
+    "o": (".....", ".....", ".###.", "#...#", "#...#", "#...#", ".###."),
+    "t": (".#...", ".#...", "####.", ".#...", ".#...", ".#..#", "..##."),
+    "u": (".....", ".....", "#...#", "#...#", "#...#", "#..##", ".##.#"),
+    "z": (".....", ".....", "#####", "...#.", "..#..", ".#...", "#####"),
+}
 
 
 def log(message):
@@ -237,6 +262,41 @@ def write_png(path, image, title):
                            + chunk(b"IDAT", zlib.compress(raw, 6)) + chunk(b"IEND", b""))
 
 
+def text_mask(text, scale):
+    columns = []
+    for index, character in enumerate(text):
+        if index:
+            columns.append(np.zeros((7, 1), bool))
+        columns.append(np.array([[pixel == "#" for pixel in row] for row in FONT[character]]))
+    return np.kron(np.hstack(columns), np.ones((scale, scale), bool))
+
+
+def draw_text(image, text, top, centre, fill):
+    mask = text_mask(text, FONT_SCALE)
+    left = int(min(max(centre - mask.shape[1] / 2, 0), image.shape[1] - mask.shape[1]))
+    image[top:top + mask.shape[0], left:left + mask.shape[1]][mask] = fill
+
+
+def draw_legend(width):
+    glyph_height = 7 * FONT_SCALE
+    label_top = 27
+    name_top = label_top + glyph_height + 2 * FONT_SCALE
+    legend = np.zeros((name_top + glyph_height + 6, width, 3), np.uint8)
+    legend[6:18] = colour(np.linspace(0, LEGEND_TOP, width))[None]
+
+    # mark every 0.1
+    for step in range(int(round(LEGEND_TOP * 10)) + 1):
+        legend[18:21, int(step / 10 / LEGEND_TOP * (width - 1))] = 255
+
+    # label the scale
+    for tick in LEGEND_LABELS:
+        x = int(tick / LEGEND_TOP * (width - 1))
+        legend[18:24, x] = 255
+        draw_text(legend, f"{tick:.1f}", label_top, x, 255)
+    draw_text(legend, LEGEND_NAME, name_top, width / 2, 255)
+    return legend
+
+
 def draw_map(path, hottest, x_edges, y_edges, die, macros, title):
     scale = 800 / (die[2] - die[0])
     width, height = 800, int(round((die[3] - die[1]) * scale))
@@ -248,15 +308,13 @@ def draw_map(path, hottest, x_edges, y_edges, die, macros, title):
     for macro in macros:
         draw_box(image, macro[1:], die, scale, (255, 255, 255), 2)
     draw_box(image, die, die, scale, (200, 200, 200), 1)
-    # add legend strip
-    legend = np.zeros((24, width, 3), np.uint8)
-    legend[6:18] = colour(np.linspace(0, LEGEND_TOP, width))[None]
-    for tick in (0.5, 0.8, 1.0):
-        legend[18:24, int(tick / LEGEND_TOP * (width - 1))] = 255
+    # add legend strip and scale
+    legend = draw_legend(width)
     write_png(path, np.vstack([image, legend]), title)
-    log(f"wrote {path} ({width} x {height + 24} px)")
+    log(f"wrote {path} ({width} x {height + len(legend)} px)")
     print(f"legend: colour is max(H, V) utilization per tile; 0 dark blue, 0.5 green, 0.8 yellow, 1.0 and above "
-          f"red; the strip below the map runs from 0 to {LEGEND_TOP} with ticks at 0.5, 0.8 and 1.0; "
+          f"red; the strip below the map runs from 0 to {LEGEND_TOP}, ticked every 0.1 and labelled at "
+          f"{', '.join(f'{tick:.1f}' for tick in LEGEND_LABELS)}; "
           f"white boxes are macros, the grey line is the die")
 
 
