@@ -164,3 +164,11 @@ lp-baseline:
 	signoff run $(LP_SIGNOFF_CONFIG) --only power -D lp_design=design.json \
 	  -D synth=build/synth/bodkin_dec.v -D layout=build/flow/main/results/asap7/bodkin_dec/base \
 	  --out build/lp_baseline
+
+# The derivative's power over the whole workload run, register set-up included. The derivative's
+# own limits fix the window, so this takes the B stepping's configuration, whose limits are A's and
+# set none, pointed at the derivative's sources and layout; only the power check runs.
+.PHONY: lp-whole-power
+lp-whole-power:
+	signoff run signoff/bodkin_dec-b.toml --only power -D b_dir=$(LP_PATH) -D b_layout=build/flow/$(LP_RUN)/results/asap7/bodkin_dec/base \
+	  --out build/lp_whole_power

@@ -59,3 +59,18 @@ bodkin_dec-compact,setup_slack_ns,0.120367
 bodkin_dec-compact,synth_cells,51540
 bodkin_dec-compact,timed_endpoints,52568
 bodkin_dec-compact,wire_length_um,704758
+bodkin_dec-lp,bench_cycles_per_basis,109
+bodkin_dec-lp,bench_latency_cycles,207
+bodkin_dec-lp,cell_area_um2,9099.64
+bodkin_dec-lp,core_area_um2,48614.6
+bodkin_dec-lp,die_area_um2,50577.4
+bodkin_dec-lp,excepted_endpoints,348
+bodkin_dec-lp,exceptions,26
+bodkin_dec-lp,hold_slack_ns,0.011302
+bodkin_dec-lp,max_delays_ns,1.111
+bodkin_dec-lp,period_ns,1.111
+bodkin_dec-lp,power_mw,49.6014
+bodkin_dec-lp,setup_slack_ns,0.119145
+bodkin_dec-lp,synth_cells,49852
+bodkin_dec-lp,timed_endpoints,52616
+bodkin_dec-lp,wire_length_um,737466
