@@ -219,6 +219,73 @@ the trunk, so the free leaves come out earlier (243 ps against 271 ps), while
 the gated branches behind the array's rows keep their length. The latest flops
 still miss the 300 ps aim, as in A.
 
+Low-power derivative
+--------------------
+
+The low-power derivative builds its trees with A's settings and steps, except
+for the macro clocks, whose gates sit between the tree and the macro pins.
+Before the tree is built, the clock step takes the 24 macro gates off the
+clock nets, as A takes its bare macro pins, and stops if it finds fewer than
+24 macro clock pins, bare or behind a gate. After the tree, each macro gets a
+BUFx12f of its own on the tree net whose early arrival, with the buffer's and
+the gate's delay, leaves the macro's clock pins about 50 ps ahead of the
+registers that drive the macro at FF, where the fakeram's 50 ps hold time is
+checked. The buffer is placed at its tap and drives the wire to the macro's
+gates, so that the tree net sees one buffer pin however far the macro is. The
+two gates of a register file share the buffer. Each gate is placed beside its
+macro pin and takes the smallest ICG that keeps the slew there within 50 ps at
+SS (ICGx6p67DC on all 24). Three rounds then move each buffer to the tap that
+corrects its lead (``flow/hang_macro_clocks.tcl``).
+
+A's own step, a buffer at the macro pin hung on the tap that gives the lead at
+SS, did not carry over. Hung on the tree directly, the gates either fell short
+of the lead, because the loaded tap wires took 43 to 65 ps (run lp1), or lost
+it at FF, where the wires' delay does not shrink as the cells' does (run lp3,
+1,358 hold buffers at macro inputs against A's 760), or slowed the flops by up
+to 88 ps through the upper nets (runs lp2 and lp4). runs/, low-power
+derivative layout runs, gives each.
+
+Its tree in run lp, from ``make lp-routed-checks``, beside run a9's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A stepping (a9)
+     - Low-power derivative (lp)
+   * - ``clk`` latency at the flops, SS
+     - 271 to 342 ps, mean 299
+     - 282 to 342 ps, mean 302
+   * - ``clk`` skew at the flops, SS and FF
+     - 71 ps and 53 ps
+     - 60 ps and 44 ps
+   * - Late spread of the registers on port paths, SS
+     - 59 ps
+     - 37 ps
+   * - Macro clock lead over their registers, SS
+     - 23 to 74 ps
+     - 70 to 141 ps
+   * - Macro clock lead over their registers, FF
+     - not reported
+     - 37 to 93 ps
+   * - Latest capture after launch on a scan link, SS
+     - 28.1 ps
+     - 30.2 ps
+   * - Clock slew at the flops, TT
+     - 38 ps
+     - 39 ps
+   * - Hold buffers
+     - 3,797
+     - 3,467
+
+Aimed at FF, the leads come out larger at SS, where the buffer and the gate
+are slower. The macro inputs' setup at SS pays for it and still meets (the
+specification, The low-power derivative). ``make flow-hold-report`` lists the
+hold buffers by launch and capture group: 141 of them stand at macro inputs
+(A 760), and the rest pad short register-to-register paths whose skew is a few
+picoseconds, in groups that move between runs with the tree's leaf grouping.
+The latest flops still miss the 300 ps aim, as in A.
+
 Checks after routing
 --------------------
 

@@ -441,3 +441,162 @@ it.
        A's script.
      - The spare coverage script lists AO22x1 among its eleven types on run
        c6, farthest point 19.1 um
+
+Findings L1 to L3 and P1 to P14
+-------------------------------
+
+Rows L1 to L3 concern the low-power derivative's plan (the specification, The
+low-power derivative). Rows P1 to P14 come from a review of its RTL patch
+(``lp/01_macro_clock_gates.patch``) by a reviewer who did not write it, who
+compared the derivative with A port by port in simulation, on the locked runs,
+from random initial states and with 900,000 cycles of random stimulus with
+resets and ``scan_en`` phases, and found no case in which the gates change a
+value at a port. Rows with severity none record what was read and found
+sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The clock gate wrapper is an ICGx1. Driving a 25 fF fakeram clock pin
+       alone, it gives about 187 ps of slew at TT (limit 60 ps) and about
+       144 ps of delay at SS, so the row-form ``ce`` path at +101 ps in A comes
+       to about -35 ps. The flow's gate sizing reads only the flops behind a
+       gate and would leave it at x1.
+     - high
+     - Each macro gate is sized in the clock step for the slew at its macro
+       pins (the smallest ICG within 50 ps at SS, ICGx6p67DC on all 24) and
+       placed beside its pin by query. The enable loss is stated.
+     - Run lp's clock report: 38.0 to 41.8 ps at the macro pins at SS;
+       sign-off's clock and electrical checks (pass at all 24 pins, clock slew 37.4 ps at TT, sign-off of run lp); enable setup at the
+       first placement, +208.1 ps worst at SS (runs/, low-power derivative
+       layout runs)
+   * - L2
+     - The pre-tree step finds macro clock pins only on the clock ports'
+       nets, so with gates in front it finds none, the tree balances the macro
+       pins to the flops, and about 2,800 macro inputs need hold buffers at FF.
+     - high
+     - The gates are taken off the clock nets before the tree, the step stops
+       below 24 macro clock pins, and each macro's gates hang behind a buffer
+       of its own at the tap that leaves the pins about 50 ps ahead at FF; a
+       register file's two gates share it.
+     - Run lp's clock report of all 24 leads: 70 to 141 ps at SS, 37 to 93 ps
+       at FF; 3,467 hold buffers against A's 3,797, 141 of them at macro
+       inputs (A 760); sign-off hold (+11.3 ps at FF, sign-off of run lp)
+   * - L3
+     - Power averaged over the whole workload run, 58 of whose 93 us set up
+       registers, would let a build whose gates stay open in traffic pass.
+     - high
+     - Power is judged over 62 to 90 us, inside the traffic, with goals of
+       70 mW for the block and 58 mW for the macros; A is measured over the
+       same window.
+     - A over the window: 106.21 mW, the bench log placing the window inside
+       58.4 to 93.2 us (runs/, low-power derivative power baseline);
+       sign-off of run lp (49.60 mW for the block and 43.48 mW for the macros over the window, SIGNOFF PASS)
+   * - P1
+     - Checked: with its access low at a clock edge, none of the four macro
+       models changes memory or output, a write leaves the output unchanged,
+       and an unknown access takes no branch.
+     - none
+     - None needed.
+     - The gating check, ``make lp-gate-check``: twelve runs with A's figures
+   * - P2
+     - The kit's own Verilog macro models set the output unknown on a clocked
+       edge with the access low. A relies on the output holding across idle
+       clocked cycles at the output stage; with such a model A fails
+       ``registers``, while the derivative, whose macros see no idle edge,
+       passes.
+     - none
+     - Nothing in the patch; the wrapper comment says the macro keeps its
+       output while its access is low, which the project's models do.
+     - A and the derivative pass the twelve runs with the project's models
+   * - P3
+     - Checked: every consumer of a macro output takes it only after an edge
+       with the access high, and no access is held high across idle cycles.
+     - none
+     - None needed.
+     - ``make lp-duty``: the access duties in the power baseline
+   * - P4
+     - Checked: the workload's duties put the gated macro clock pins at about
+       1.55 mW against the plan's 15.7 mW, the macros near 43 mW.
+     - none
+     - None needed.
+     - Sign-off power of run lp (L3 above)
+   * - P5
+     - The bound "at any traffic" fails row by row: back-to-back two-beat
+       frames write both syndrome files every other cycle (about 2.4 mW
+       against the round buffer's 0.9 mW), and a register write to the idle
+       configuration can clock both row-form matrices of a lane in one cycle.
+       The macro total stays under the goal.
+     - low
+     - The specification states both cases beside the bound. No RTL change.
+     - Sign-off power on the workload window; the two cases are not measured
+   * - P6
+     - Checked: after reset no gate enable or gated clock is unknown; they are
+       unknown only in the first three cycles, before reset reaches them, as
+       A's accesses are.
+     - none
+     - None needed.
+     - ``make lp-reset-sims``: 338, 338 and 258 checks on the RTL, the
+       synthesized and the routed netlist
+   * - P7
+     - Checked: the ICG model matches the Liberty, and no access comes
+       straight from an input pin, so zero-delay simulation has no race at
+       the edge.
+     - none
+     - None needed.
+     - The gating check and the locked runs on both netlists in sign-off
+   * - P8
+     - Checked: an enable changes only after its flops' edge, which comes
+       after the gate's own edge, while the latch is closed, so no glitch
+       reaches a macro.
+     - none
+     - None needed.
+     - Sign-off hold at FF in both modes
+   * - P9
+     - The derivative's chains are stitched on its own placement, so their
+       order differs from A's, and nothing said why these gates, unlike the
+       others, tie the test enable low.
+     - low
+     - The patch comments give the reason (the macros are not on the
+       chains), and the specification says the chains are the derivative's
+       own.
+     - ``make lp-routed-checks``: the scan shift simulation on run lp
+   * - P10
+     - Checked: the ICG's enable setup (46 to 60 ps at SS) and delay put the
+       enable loss at about 55 to 65 ps against the macro pin.
+     - none
+     - None needed.
+     - The enable report at the first placement, sign-off setup at SS
+   * - P11
+     - Checked: an ICGx5 meets the 60 ps slew at TT (43 to 46 ps), so sizing
+       at SS picks a larger gate, which the lead rounds absorb.
+     - none
+     - None needed.
+     - Run lp's clock report at each corner
+   * - P12
+     - Checked: if a register file's two gates came out different, their
+       leads would differ by 10 to 15 ps, which matters only for a read and a
+       write of one address in one cycle, which never occurs.
+     - none
+     - None needed; both are ICGx6p67DC on one buffer.
+     - Run lp's clock report (equal ``wclk`` and ``rclk`` leads)
+   * - P13
+     - Checked: the synthesized netlist has 24 gates, each driving one macro
+       clock pin, each enabled by the net at its macro's access pin.
+     - none
+     - None needed.
+     - ``make lp-equiv`` on the placed netlist; the flow's count of 24
+   * - P14
+     - The patch comments joined clauses with semicolons and stated the hold
+       of the output without its condition.
+     - low
+     - Reworded.
+     - None
+

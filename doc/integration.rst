@@ -426,3 +426,58 @@ from which the port budgets count, the clock-to-output arcs, the cell area and
 the parasitics are those of the derivative's own layout. Take them from its
 views. The notes under `Timing models`_ and `Macro models`_ apply as they
 stand.
+
+Low-power derivative
+--------------------
+
+The low-power derivative is the A stepping with each macro's clock gated by
+that macro's access, laid out in A's outline with A's pins. Its function,
+register map, ``ID`` (0xB0DC0A01), clocks, constraints, port budgets, supply,
+pin edges and pin order are A's, and it behaves as A does at every port, cycle
+for cycle, so you connect and constrain it as described above. What changes
+for you is its power and the figures of its own layout.
+
+Its views are built from the derivative's final layout in ``build/flow/lp``
+and checked with the same read-back as ``views-check``::
+
+    make lp-views
+    make lp-views-check
+
+They go to ``build/views/lp/`` with the same file names and top cell as the A
+stepping's. Over the sustained traffic of the workload (62 to 90 us), sign-off
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, mW
+     - A stepping (a9)
+     - Low-power derivative (lp)
+   * - Block
+     - 106.21
+     - 49.60
+   * - Macros, with the stated 39.6 mW and their leakage
+     - 100.04
+     - 43.48
+   * - Clock tree
+     - 2.84
+     - 2.75
+   * - Sequential
+     - 3.14
+     - 3.14
+   * - Combinational
+     - 0.20
+     - 0.23
+   * - Leakage, all parts
+     - 2.37
+     - 2.41
+
+Over the whole workload run, register set-up included, the derivative draws
+47.62 mW, against A's 105.20 mW (``make lp-whole-power``). A controller that keeps its slices idle
+draws less again, because an idle macro is not clocked at all. The stated macro
+power of 3.0 mW and 1.2 mW a macro still holds for IR-drop analysis, as for A.
+The mean late clock arrival at the ``clk`` flops at SS is 302.3 ps (A
+299.0 ps), and the macro clock pins lead their registers by 37 to 93 ps at FF.
+Take the insertion delays, the clock-to-output arcs and the parasitics from the
+derivative's own views.
+

@@ -495,6 +495,20 @@ value as a register access, which can write ``CTRL``. The gate-level reset
 simulation shows the unknown request reaching ``rd_ready`` when the core
 leaves reset first.
 
+Low-power derivative
+--------------------
+
+The low-power derivative (``bodkin_dec-lp``) gates each macro's clock by that
+macro's access and changes nothing that you can see at the ports or
+registers. Its ports, their timing against ``clk`` and ``reg_clk``, the
+register map, ``ID`` (0xB0DC0A01), the resets and scan are the A stepping's,
+and everything in this document applies to it as written. A macro whose access
+is low keeps its memory and its output, so every output matches A's cycle for
+cycle. The testbench's twelve runs pass on it with A's figures, and a checker
+bound to the macro wrappers finds each macro clock pulse in exactly the cycles
+that access the macro. Only its power differs (the specification, The
+low-power derivative).
+
 Integration notes
 -----------------
 

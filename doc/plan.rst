@@ -952,3 +952,144 @@ although the cells' power density outside the macros rises by about a third
 (25,905 um2 of free core against A's 34,362 um2). A path that cells and
 placement can't close would need an RTL change as a patch on a copy of the A
 RTL, as for the speed grade. The derivative needed none.
+
+The low-power derivative
+------------------------
+
+The low-power derivative is the A stepping with the clock of every macro
+gated by its own access, so that a slice that decodes at the sustained rate
+draws about half of A's power. It is signed off as the level
+``bodkin_dec-lp``, with its limits in ``signoff/bodkin_dec-lp.limits.toml``:
+every limit of A, A's outline, and two goals over the sustained traffic of the
+workload run, from 62 to 90 us, at most 70 mW for the block and at most 58 mW
+for the macros. The A and B steppings, the 1 GHz grade and the compact
+derivative build as released.
+
+Gating rule
+~~~~~~~~~~~
+
+Each macro clock pin gets a ``bodkin_clock_gate`` in its wrapper, enabled by
+that pin's access:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Pin
+     - Gate enable
+     - Asserted in
+   * - Row- and column-form matrices, weights, corrections (12)
+     - ``clk``
+     - ``ce``
+     - a cycle that reads or writes the macro
+   * - Round-buffer register files (6)
+     - ``wclk``
+     - ``wen``
+     - a cycle that writes the file
+   * - Round-buffer register files (6)
+     - ``rclk``
+     - ``ren``
+     - a cycle that reads the file
+
+The macro models change neither memory nor output in a cycle whose access is
+low, so the derivative matches A cycle for cycle at every port, and the locked
+testbench's twelve runs cover it unchanged (109 cycles a basis, 207 cycles of
+latency on the workload, 232 at most). Every access is a one-cycle pulse or a
+real read, so no enable is narrowed. The RTL is a patch on a copy of the A
+RTL (``lp/01_macro_clock_gates.patch``, applied by ``make lp-rtl``), and the
+derivative reads A's constraint files unchanged, since the gated clocks are
+propagated from ``clk``.
+
+The test enables of these gates are tied low. The macros are not on the scan
+chains, so in scan shift a macro is clocked only in a cycle in which the
+chains happen to hold its access high, as its access is decoded from flops
+that shift. A clocks every macro on every shift cycle with whatever access
+the chains hold, and neither changes what the chains shift. The derivative's
+chains are stitched by location on its own placement, so their order is its
+own.
+
+Power budget
+~~~~~~~~~~~~
+
+A's routed layout, measured by sign-off over the same window, draws
+106.21 mW, of which 100.04 mW is in the macros (runs/, low-power derivative
+power baseline):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - A, mW
+     - Derivative, bound, mW
+     - Derivative, run lp, mW
+   * - Stated macro power (10 x 3.0 + 8 x 1.2)
+     - 39.60
+     - 39.60
+     - 39.60
+   * - Macro leakage (18 x 0.129)
+     - 2.32
+     - 2.32
+     - 2.32
+   * - Macro clock pins (24 x 2.421 mW at every edge)
+     - 58.11
+     - 15.7
+     - 1.56
+   * - Macros
+     - 100.04
+     - 57.6
+     - 43.48
+   * - Clock tree, sequential, combinational, cell leakage
+     - 6.17
+     - 12.4
+     - 6.12
+   * - Block
+     - 106.21
+     - 70.0
+     - 49.60
+
+The bound on the macro clock pins follows from what each access can do in a
+cycle at the sustained rate: at most one read of each form in each lane (the
+bank that the patch-round's configuration selects), so half of the eight
+matrix pins (9.7 mW); at most one weight read in each lane (4.8 mW); one write
+and one read of each register file a patch-round (0.9 mW); and a write and a
+read of each correction macro a patch-round (0.3 mW). The workload's duties in
+the window are far below that: 14.7% on the weights, 9.6% and 4.4% on bank 0's
+row and column forms, none on bank 1, 0.91% on the corrections and 0.46% on
+the register files, about 1.55 mW in all. Two cases outside the workload
+exceed a row of the table without reaching the macro bound: back-to-back
+two-beat (malformed) frames write both syndrome files every other cycle
+(about 2.4 mW), and a register write to the idle configuration can clock both
+row-form matrices of a lane in one cycle. The 70 mW block goal leaves the rest
+of the block 12.4 mW over the macro bound, against 6.17 mW in A.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate samples its enable before the rising edge at its own clock pin, which
+comes earlier than the macro's clock pin by the gate's delay. The enable
+therefore loses that delay and the gate's setup against the same signal's
+path to the macro pin in A: 52 to 82 ps at the first placement, where the
+worst enable, the X lane's bank-0 row-form ``ce``, keeps +208.1 ps at SS with
+the tree's intended arrivals (runs/, low-power derivative layout runs). Had an
+enable not fitted, its access would have been decoded a cycle earlier and
+registered within the patch; none needed it.
+
+Macro clock lead
+~~~~~~~~~~~~~~~~
+
+Each macro clock pin stays ahead of the registers that drive the macro, which
+the fakeram's 50 ps hold time needs. The clock tree is built without the macro
+gates. Each macro then gets a BUFx12f of its own on the tree net whose early
+arrival leaves its clock pins about 50 ps ahead at FF, placed at the tap so
+that the tree net sees one buffer pin, and the buffer drives the wire to the
+macro's gates. A register file's two gates share the buffer. The gates are
+placed beside their macro pins and sized for the 25 fF pin, so that the slew
+there stays within 50 ps at SS (ICGx6p67DC, 38 to 42 ps). The flow stops when
+it finds fewer than 24 macro clock pins, bare or behind their gates.
+
+Everything else is A's: the outline, pin edges, floorplan and macro
+placement, power grid, layers and reserved M7 tracks, constraints, the spare
+rule (at least 2.00% of the derivative's own routed cell area, every point
+within 20 um of each type), the B stepping's hook nets and the ``step_enable``
+reserve of 100 ps at SS, so that the derivative can take the B changes in
+metal. Its IR drop is judged with A's stated macro power.

@@ -67,3 +67,19 @@ build/flow/compact/results/asap7/bodkin_dec/base/6_final.def --out
 doc/spare_map_compact.inc``.
 
 .. include:: spare_map_compact.inc
+
+Low-power derivative
+--------------------
+
+The low-power derivative places its spares by the same script on its own
+placement, in A's outline and with A's growth from placement to routing, and
+carries 1,993 spare cells in 139 clusters and groups, 114 of them scan flops
+on its chains. They are 2.00% of the derivative's routed cell area (178.6 of
+8,921.0 um2, the specification, The low-power derivative), with every point of
+the core within 19.6 um of each type, so the derivative can take the B
+stepping's changes by metal as A does. The map is regenerated with ``--def
+build/flow/lp/results/asap7/bodkin_dec/base/6_final.def --out
+doc/spare_map_lp.inc``.
+
+.. include:: spare_map_lp.inc
+

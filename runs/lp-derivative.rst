@@ -192,3 +192,129 @@ register-to-register groups move between runs with the leaf grouping of the
 tree, as in A and the compact derivative (c3 and c4 differed by 2,111), and
 their skews are a few picoseconds; their hold buffers pad short paths, not a
 skew that the tree could remove.
+
+Sign-off of run lp
+------------------
+
+Run lp rebuilt the derivative from its sources (``make lp-place lp-route``,
+eight threads) and gave run lp5's routed DEF byte for byte; its placement is
+lp1's byte for byte. Its routed checks passed (``make lp-routed-checks``: hook
+nets, spares 2.00% of 8,921.0 um2 with every point within 19.6 um, SLVT
+4.07%, reserved M7 tracks empty, ``step_enable`` reserve +521.6 ps over 46
+endpoints, 16 chains shift), the gating check passed in all twelve runs and
+caught both bad inputs (``make lp-gate-check lp-gate-faults``), the placed
+netlist was proved equal to the derivative's RTL (``make lp-equiv``), the views
+read back (42 passed) and the reset simulations passed (338, 338 and 258
+checks). Its whole sign-off, with ``--record``, passed::
+
+    PASS  slack        36 of 36 items passed, 346 s
+    PASS  clocks       16 of 16 items passed, 1081 s
+    PASS  power        4 of 4 items passed, 1399 s
+    PASS  ir           2 of 2 items passed, 1642 s
+    PASS  drc          3 of 3 items passed, 1746 s
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: ... power_mw=49.601 period_ns=1.111 setup_slack_ns=0.11915 hold_slack_ns=0.011302 ...
+    SIGNOFF PASS bodkin_dec-lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off of run lp, beside run a9's
+   :header-rows: 1
+
+   * - Figure
+     - A (a9)
+     - Low-power (lp)
+   * - Power over 62 to 90 us, block and macros
+     - 106.21 mW, 100.04 mW (``make lp-baseline``)
+     - 49.60 mW, 43.48 mW (goals 70 and 58)
+   * - Macro clock pins, internal power over the window
+     - 58.11 mW
+     - 1.56 mW
+   * - Clock tree, sequential, combinational, leakage
+     - 2.84, 3.14, 0.20, 2.37 mW
+     - 2.75, 3.14, 0.23, 2.41 mW
+   * - Hold buffers, and their power over the window
+     - 3,797, 0.005 mW
+     - 3,467, 0.005 mW
+   * - Macro gates and tap buffers, power over the window
+     - none
+     - 0.03 mW and 0.26 mW
+   * - Setup at SS, ``func`` and ``scan_shift``
+     - +75.8 ps, +726.8 ps
+     - +119.1 ps, +699.3 ps
+   * - Hold at FF and SS
+     - +12.7 ps, not recorded
+     - +11.3 ps, +23.3 ps
+   * - Port-register skew, clock slew at TT
+     - 32.4 ps, 37.6 ps
+     - 17.4 ps, 37.4 ps
+   * - Mean clock arrival at SS (sign-off)
+     - 273.5 ps
+     - 274.8 ps
+   * - IR drop
+     - 0.70%
+     - 0.30%
+   * - Wire length
+     - 732,322 um
+     - 737,466 um
+   * - RTL match left to random cycles
+     - 29 of 38,282 points
+     - 31 of 38,301 points
+
+The macros' clock pins draw 1.56 mW against the 15.7 mW of the plan's bound,
+which is the workload's access duty (runs/, low-power derivative power
+baseline) times 2.421 mW a pin. The IR drop falls with the cell power,
+although sign-off still puts A's stated power on every macro. DRC with
+``--seed 2`` and ``--seed 3`` is recorded below.
+
+.. image:: ../doc/images/lp_routed.png
+   :width: 480
+   :alt: Routed layout of the low-power derivative, run lp
+
+The picture shows run lp after routing, drawn from its DEF (``make
+flow-routed-image`` with the run's folder and the derivative's settings,
+scaled to 960 pixels and 128 colours). The floorplan is A's; the macro gates
+sit beside the macro clock pins, and their tap buffers stand in the core.
+
+Whole-run power
+---------------
+
+The derivative's limits fix the power window, so ``make lp-whole-power`` runs
+sign-off's power check with the B stepping's configuration, whose limits are
+A's and set no window, on the derivative's sources and layout. Over the whole
+workload run, register set-up included, it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, mW
+     - A (a9), whole run
+     - Low-power (lp), whole run
+     - Low-power (lp), window
+   * - Block
+     - 105.20
+     - 47.62
+     - 49.60
+   * - Macros
+     - 100.03
+     - 42.51
+     - 43.48
+   * - Clock tree
+     - 2.50
+     - 2.41
+     - 2.75
+   * - Sequential
+     - 2.58
+     - 2.58
+     - 3.14
+   * - Combinational
+     - 0.09
+     - 0.12
+     - 0.23
+   * - Leakage, all parts
+     - 2.37
+     - 2.41
+     - 2.41
+
+The whole-run figure is lower than the window's because the macros are
+hardly clocked while the registers are set up, so an average over the whole
+run would hide an access enabled too often during traffic, which is why the
+goals are judged over the window.

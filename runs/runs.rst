@@ -492,6 +492,66 @@ run decided.
      - 0 (sampled windows, three draws on c6), 0 router violations
      - as c6
      - Release 1.3
+   * - lp1
+     - before 9aeeca3; its placement is that of 4009418 byte for byte
+     - placement, then global route
+     - +86.8
+     - 0
+     - 3,678 cells added at the tree stage
+     - 172 (global route)
+     - not run
+     - A's outline, 48.5%
+     - Low-power derivative layout runs
+   * - lp2
+     - before 9aeeca3, from lp1's placement, gates on the tree at 0.5 ps/um
+     - routed
+     - +84.1 (flow, SS)
+     - 0
+     - 6,045 buffers
+     - 155
+     - not run
+     - as lp1
+     - Low-power derivative layout runs
+   * - lp3
+     - before 9aeeca3, from lp1's placement, gates at any pin of a tree net
+     - routed
+     - +119.3 (flow, SS)
+     - 0
+     - 4,591 buffers
+     - 141
+     - not run
+     - as lp1
+     - Low-power derivative layout runs
+   * - lp4
+     - before 9aeeca3, as lp3 aimed at FF
+     - clock tree, stopped
+     - not run
+     - not run
+     - 11,398 cells added at the tree stage
+     - not run
+     - not run
+     - as lp1
+     - Low-power derivative layout runs
+   * - lp5
+     - 4009418, from lp1's placement
+     - routed
+     - +77.0 (flow, SS)
+     - 0
+     - 3,467 buffers
+     - 145
+     - not run
+     - as lp1
+     - Low-power derivative layout runs
+   * - lp
+     - 4009418, from the sources; DEF identical to lp5
+     - GDS, routed checks, views, whole sign-off with --record, SIGNOFF PASS
+     - +119.1 (sign-off, SS)
+     - 0
+     - +11.3 ps at FF (sign-off), 3,467 buffers
+     - 145
+     - 0 (sampled windows), 0 router violations
+     - as lp1
+     - Low-power derivative layout runs
 
 In the overflow column, "none short" means that every grid edge over the
 router's derated capacity still had free tracks. The clock tree trials are in
@@ -501,7 +561,9 @@ runs b1 and b2q in B stepping, runs b3 and b3f in B stepping identity, and
 the release runs in Release 1.0, Release 1.1, Release 1.2 and Release 1.3. The 1 GHz grade's baseline
 is in 1 GHz grade baseline and its runs g1 to g8 and grade in 1 GHz grade
 closure. The compact derivative's runs c0 to c7 are in Compact derivative
-floorplans. The grade's flow figures are the flow's timer on its own
+floorplans, and the low-power derivative's runs lp1 to lp5 and lp in
+Low-power derivative layout runs, with A's power over its window in
+Low-power derivative power baseline. The grade's flow figures are the flow's timer on its own
 parasitics, read before the constraints, setup at SS and hold at FF in the
 functional mode.
 
