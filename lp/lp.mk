@@ -172,3 +172,12 @@ lp-baseline:
 lp-whole-power:
 	signoff run signoff/bodkin_dec-b.toml --only power -D b_dir=$(LP_PATH) -D b_layout=build/flow/$(LP_RUN)/results/asap7/bodkin_dec/base \
 	  --out build/lp_whole_power
+
+# The clock step's count of macro clock pins, on the placed derivative and with one pin cut
+.PHONY: lp-clock-count-test
+lp-clock-count-test:
+	@test -f $(LP_RESULTS)/3_place.odb || { echo "lp: no placed database in $(LP_RESULTS)"; exit 1; }
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LP_DIR)/config.mk WORK_HOME=$(LP_WORK) \
+	  NUM_CORES=1 FLOW_NETLIST=$(LP_WORK)/netlist.v FLOW_SDC=$(LP_SDC) run \
+	  RUN_SCRIPT=$(LP_ROOT)/tests/flow/macro_clock_count_test.tcl RUN_LOG_NAME_STEM=macro_clock_count_test \
+	  FLOW_DB=$(LP_RESULTS)/3_place.odb
