@@ -486,8 +486,9 @@ sound.
        below 24 macro clock pins, and each macro's gates hang behind a buffer
        of its own at the tap that leaves the pins about 50 ps ahead at FF; a
        register file's two gates share it.
-     - Run lp's clock report of all 24 leads: 70 to 141 ps at SS, 37 to 93 ps
-       at FF; 3,467 hold buffers against A's 3,797, 141 of them at macro
+     - ``make lp-clock-count-test`` in CI: the step finds 24 pins on run lp's
+       placement and stops with one cut. Run lp's clock report of all 24
+       leads: 70 to 141 ps at SS, 37 to 93 ps at FF; 3,467 hold buffers against A's 3,797, 141 of them at macro
        inputs (A 760); sign-off hold (+11.3 ps at FF, sign-off of run lp)
    * - L3
      - Power averaged over the whole workload run, 58 of whose 93 us set up

@@ -259,6 +259,40 @@ checks). Its whole sign-off, with ``--record``, passed::
      - 29 of 38,282 points
      - 31 of 38,301 points
 
+.. list-table:: Macro clock pins by role, internal power over the window (``power/instances.tsv``)
+   :header-rows: 1
+
+   * - Macros
+     - Clock pins
+     - A, mW
+     - Plan's bound, mW
+     - Run lp, mW
+   * - Row- and column-form matrices
+     - 8
+     - 19.37
+     - 9.7
+     - 0.68 (bank 1 none)
+   * - Weights
+     - 2
+     - 4.84
+     - 4.8
+     - 0.71
+   * - Round buffer (register files)
+     - 12
+     - 29.05
+     - 0.9
+     - 0.11
+   * - Corrections
+     - 2
+     - 4.84
+     - 0.3
+     - 0.04
+   * - All
+     - 24
+     - 58.11
+     - 15.7
+     - 1.56
+
 The macros' clock pins draw 1.56 mW against the 15.7 mW of the plan's bound,
 which is the workload's access duty (runs/, low-power derivative power
 baseline) times 2.421 mW a pin. The IR drop falls with the cell power,
