@@ -446,13 +446,12 @@ Findings L1 to L3 and P1 to P14
 -------------------------------
 
 Rows L1 to L3 concern the low-power derivative's plan (the specification, The
-low-power derivative). Rows P1 to P14 come from a review of its RTL patch
-(``lp/01_macro_clock_gates.patch``) by a reviewer who did not write it, who
-compared the derivative with A port by port in simulation, on the locked runs,
-from random initial states and with 900,000 cycles of random stimulus with
-resets and ``scan_en`` phases, and found no case in which the gates change a
-value at a port. Rows with severity none record what was read and found
-sound.
+low-power derivative). Rows P1 to P14 come from an independent review of its RTL
+patch (``lp/01_macro_clock_gates.patch``). The review compared the derivative
+with A port by port in simulation, on the locked runs, from random initial
+states and with 900,000 cycles of random stimulus with resets and ``scan_en``
+phases, and found no case in which the gates change a value at a port. Rows
+with severity none record what was read and found sound.
 
 .. list-table::
    :header-rows: 1
