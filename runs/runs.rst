@@ -552,13 +552,63 @@ run decided.
      - 0 (sampled windows), 0 router violations
      - as lp1
      - Low-power derivative layout runs
+   * - release A 1.4
+     - f29940b (release 1.4)
+     - GDS from a fresh clone, whole sign-off at --release, SIGNOFF PASS; DEF identical to a9
+     - +75.8 (sign-off, SS)
+     - 0
+     - +12.7 ps at FF (sign-off), 3,797 buffers
+     - as a9
+     - 0 (sampled windows), 0 router violations
+     - as a9
+     - Release 1.4
+   * - release B 1.4
+     - f29940b (release 1.4)
+     - metal-only changes of the rebuilt A, whole sign-off at --release, SIGNOFF PASS; DEF identical to b3
+     - +76.2 (sign-off, SS)
+     - 0
+     - +12.7 ps at FF (sign-off)
+     - none (ECO route)
+     - 0 (sampled windows), 0 router violations
+     - as a9
+     - Release 1.4
+   * - release grade 1.4
+     - f29940b (release 1.4)
+     - GDS from a fresh clone, whole sign-off at --release, SIGNOFF PASS; DEF identical to grade
+     - +61.1 (sign-off, SS)
+     - 0
+     - +7.9 ps at FF (sign-off), 2,523 buffers
+     - as grade
+     - 0 (sampled windows), 0 router violations
+     - as grade
+     - Release 1.4
+   * - release compact 1.4
+     - f29940b (release 1.4)
+     - GDS from a fresh clone, routed checks, views, whole sign-off at --release, SIGNOFF PASS; DEF identical to c6
+     - +120.4 (sign-off, SS)
+     - 0
+     - +11.0 ps at FF (sign-off), 3,490 buffers
+     - as c4
+     - 0 (sampled windows, three draws on c6), 0 router violations
+     - as c6
+     - Release 1.4
+   * - release lp 1.4
+     - f29940b (release 1.4)
+     - patched sources to GDS from a fresh clone, gating check, routed checks, views, whole sign-off at --release, SIGNOFF PASS; DEF identical to lp
+     - +119.1 (sign-off, SS)
+     - 0
+     - +11.3 ps at FF (sign-off), 3,467 buffers
+     - as lp
+     - 0 (sampled windows, three draws on lp), 0 router violations
+     - as lp1
+     - Release 1.4
 
 In the overflow column, "none short" means that every grid edge over the
 router's derated capacity still had free tracks. The clock tree trials are in
 Clock tree design, runs a5 to a7 in A-stepping sign-off, and runs hold1,
 a8, lat1 and a9 in A layout freeze, the ECO trials in B-stepping ECO trial,
 runs b1 and b2q in B stepping, runs b3 and b3f in B stepping identity, and
-the release runs in Release 1.0, Release 1.1, Release 1.2 and Release 1.3. The 1 GHz grade's baseline
+the release runs in Release 1.0, Release 1.1, Release 1.2, Release 1.3 and Release 1.4. The 1 GHz grade's baseline
 is in 1 GHz grade baseline and its runs g1 to g8 and grade in 1 GHz grade
 closure. The compact derivative's runs c0 to c7 are in Compact derivative
 floorplans, and the low-power derivative's runs lp1 to lp5 and lp in
