@@ -16,9 +16,10 @@ ECO_EQUIV_DEF_1 ?= $(ECO_EQUIV_RESULTS)/1_stop_term.def
 ECO_EQUIV_DEF_2 ?= $(ECO_EQUIV_RESULTS)/2_status_bit.def
 ECO_EQUIV_DEF_3 ?= $(ECO_EQUIV_RESULTS)/3_block_id.def
 
-# Patches in force after each change, in order
-ECO_EQUIV_PATCHES_0 =
-ECO_EQUIV_PATCHES_1 ?= $(ECO_EQUIV_ROOT)/eco/01_stop_term.patch
+# Patches in force after each change, in order, after those of the base layout's own RTL
+ECO_EQUIV_PATCHES_0 ?=
+ECO_EQUIV_BASE_NAME ?= A
+ECO_EQUIV_PATCHES_1 ?= $(ECO_EQUIV_PATCHES_0) $(ECO_EQUIV_ROOT)/eco/01_stop_term.patch
 ECO_EQUIV_PATCHES_2 ?= $(ECO_EQUIV_PATCHES_1) $(ECO_EQUIV_ROOT)/eco/02_status_bit.patch
 ECO_EQUIV_PATCHES_3 ?= $(ECO_EQUIV_PATCHES_2) $(ECO_EQUIV_ROOT)/eco/03_block_id.patch
 
@@ -113,15 +114,15 @@ eco-equiv-3:
 	test "$$(cat $(ECO_EQUIV_DIR)/change_3/exit_code)" = 0
 	@echo "eco-equiv: change 3 is equivalent to the RTL with $(notdir $(ECO_EQUIV_PATCHES_3))"
 
-# Change 1 against the A RTL, which must not pass. On real faults in this design the checker ended
+# Change 1 against the base RTL, which must not pass. On real faults in this design the checker ended
 # with no answer (exit 2), not with a difference (exit 1), so both count as refused. Any other exit
 # means that the job itself failed.
 eco-equiv-bad:
 	$(call eco_equiv_prepare,0)
 	$(call eco_equiv_prove,bad,0,$(ECO_EQUIV_DEF_1),)
 	@code=$$(cat $(ECO_EQUIV_DIR)/bad/exit_code); \
-	  if [ "$$code" = 1 ] || [ "$$code" = 2 ]; then echo "eco-equiv: change 1 against the A RTL is refused (exit $$code)"; \
-	  else echo "eco-equiv: change 1 against the A RTL ended with exit $$code, not 1 or 2"; exit 1; fi
+	  if [ "$$code" = 1 ] || [ "$$code" = 2 ]; then echo "eco-equiv: change 1 against the $(ECO_EQUIV_BASE_NAME) RTL is refused (exit $$code)"; \
+	  else echo "eco-equiv: change 1 against the $(ECO_EQUIV_BASE_NAME) RTL ended with exit $$code, not 1 or 2"; exit 1; fi
 
 # The netlist with change 3 against the RTL of changes 1 and 2, which differ in what ID reads. As
 # for the case above, a difference (exit 1, with the checker's waves) and no answer (exit 2) both

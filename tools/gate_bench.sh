@@ -1,10 +1,11 @@
 #!/bin/bash
 # Macro clock gate check and access duty in poppy
 #
-# tools/gate_bench.sh [--rtl DIR] [--mode check|duty] [--out DIR] [--jobs N] [--fault PATCH]
-#                     [--expect-caught] [TEST ...]
+# tools/gate_bench.sh [--rtl DIR] [--bench DIR] [--mode check|duty] [--out DIR] [--jobs N]
+#                     [--fault PATCH] [--expect-caught] [TEST ...]
 # Runs every line of tb/runs.txt (or the named tests) on DIR (build/lp/rtl) with the macro clock
-# checker bound in, at most N (4) at a time. With --fault, the patch is applied to a copy of DIR
+# checker bound in, at most N (4) at a time. --bench names the folder whose tb/ and tests/cases
+# hold the bench, its runs and cases (the project's own). With --fault, the patch is applied to a copy of DIR
 # under the output folder (build/lp_gate by default) and the check is expected to fail. With
 # --expect-caught, the call passes only if the checker fails at least one run and every run gives
 # its full summary. SIM_EXE (poppy) overrides the simulator.
@@ -16,6 +17,7 @@ sim=${SIM_EXE:-poppy}
 period=${PERIOD_NS:-1.111}
 rtl=build/lp/rtl
 mode=check
+bench=.
 out=build/lp_gate
 jobs=4
 fault=
@@ -24,7 +26,7 @@ pins=24
 tests=()
 
 usage() {
-  sed -n '4,10p' "$0" | sed 's/^# \{0,1\}//'
+  sed -n '4,11p' "$0" | sed 's/^# \{0,1\}//'
   exit 2
 }
 
@@ -32,6 +34,7 @@ usage() {
 while [ $# -gt 0 ]; do
   case "$1" in
     --rtl) rtl=${2:?}; shift 2 ;;
+    --bench) bench=${2:?}; shift 2 ;;
     --mode) mode=${2:?}; shift 2 ;;
     --out) out=${2:?}; shift 2 ;;
     --jobs) jobs=${2:?}; shift 2 ;;
@@ -54,9 +57,12 @@ fail_setup() {
 [[ "$jobs" =~ ^[1-4]$ ]] || fail_setup "--jobs must be 1 to 4, not $jobs"
 command -v "$sim" >/dev/null || fail_setup "no simulator at '$sim'"
 ls "$rtl"/*.sv "$rtl"/macros/*.sv >/dev/null 2>&1 || fail_setup "no RTL in $rtl"
-for file in lp/tb/macro_clock_check.sv lp/tb/macro_clock_bind.sv tb/bodkin_tb.sv tb/cells/asap7_cells.sv; do
+for file in lp/tb/macro_clock_check.sv lp/tb/macro_clock_bind.sv tb/cells/asap7_cells.sv "$bench"/tb/bodkin_tb.sv \
+    "$bench"/tb/runs.txt; do
   [ -f "$file" ] || fail_setup "missing $file"
 done
+[ -d "$bench"/tests/cases ] || fail_setup "no cases in $bench/tests/cases"
+bench=$(realpath "$bench")
 out_real=$(realpath -m "$out")
 build_real=$(realpath build)
 lp_real=$(realpath -m build/lp)
@@ -69,6 +75,7 @@ case "$out_real/" in
 esac
 rtl=$(realpath "$rtl")
 mkdir -p "$out"
+out=$(realpath "$out")
 
 # Apply the fault to a copy of the RTL. A hunk that needs fuzz is rejected.
 if [ -n "$fault" ]; then
@@ -84,7 +91,7 @@ if [ -n "$fault" ]; then
   rtl=$(realpath "$out/src/rtl")
 fi
 
-ls "$rtl"/macros/*.sv "$rtl"/*.sv "$root"/tb/cells/asap7_cells.sv "$root"/tb/bodkin_tb.sv \
+ls "$rtl"/macros/*.sv "$rtl"/*.sv "$root"/tb/cells/asap7_cells.sv "$bench"/tb/bodkin_tb.sv \
   "$root"/lp/tb/macro_clock_check.sv "$root"/lp/tb/macro_clock_bind.sv > "$out/files.f"
 
 # Select runs
@@ -95,7 +102,7 @@ while read -r line; do
   for test in "${tests[@]}"; do
     [[ " $line " == *" +test=$test "* ]] && runs+=("$line")
   done
-done < tb/runs.txt
+done < "$bench"/tb/runs.txt
 [ ${#runs[@]} -gt 0 ] || fail_setup "no run matches: ${tests[*]}"
 
 # Clear the last call's results
@@ -163,8 +170,8 @@ run_one() {
   log="$out/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$sim" sim -f "$out/files.f" --top bodkin_tb --seed "${seed:-1}" --threads 1 --build-threads 1 \
-    $line "+period_ns=$period" "+macro_clock=$mode" > "$log" 2>&1
+  (cd "$bench" && "$sim" sim -f "$out/files.f" --top bodkin_tb --seed "${seed:-1}" --threads 1 --build-threads 1 \
+    $line "+period_ns=$period" "+macro_clock=$mode") > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   judge "$name" "$log" "$code" "$seconds"

@@ -22,6 +22,13 @@ lp-gate-check:
 	@test -f $(GATE_LP_RTL)/bodkin_dec.sv || { echo "lp-gate-check: no derivative RTL in $(GATE_LP_RTL) (make lp-rtl)"; exit 1; }
 	$(GATE_BENCH) --rtl $(GATE_LP_RTL) --mode check --out $(GATE_OUT)/check
 
+# The same on the B stepping of the derivative, with its own patched bench and cases
+GATE_LP_B = $(GATE_CHECK_ROOT)/build/lp-b
+.PHONY: lp-b-gate-check
+lp-b-gate-check:
+	@test -f $(GATE_LP_B)/rtl/bodkin_dec.sv || { echo "lp-b-gate-check: no level RTL in $(GATE_LP_B)/rtl (make lp-b-rtl)"; exit 1; }
+	$(GATE_BENCH) --rtl $(GATE_LP_B)/rtl --bench $(GATE_LP_B) --mode check --out $(GATE_CHECK_ROOT)/build/lp_b_gate/check
+
 # The check must fail on the derivative with a read gate on the write enable, and on the A RTL,
 # whose macro pins see the free-running clock
 lp-gate-faults:

@@ -56,6 +56,11 @@ lp-synth:
 	fi
 	test -s $(LP_SYNTH_DIR)/inputs.sha256
 
+# Synthesis of the low-power derivative's B stepping, from its own patched copy in the same way
+.PHONY: lp-b-synth
+lp-b-synth:
+	$(MAKE) --no-print-directory -f $(TOOLS_ROOT)/Makefile lp-synth LP_SYNTH_COPY=$(TOOLS_ROOT)/build/lp-b
+
 # Equivalence of a placed netlist with the RTL
 EQUIV_DIR ?= $(TOOLS_ROOT)/build/equiv
 EQUIV_DEF ?=
