@@ -49,7 +49,7 @@ set pairs {}
 foreach net $address_low {
   lappend pairs $net 1
 }
-set low_zero [eco_find_minterm "access_addr\[3:0\] zero" $candidates $pairs 12]
+set low_zero_parts [eco_find_product "access_addr\[3:0\] zero" $candidates $pairs 12]
 
 # A live access, decode_cycle and request both high
 set decode_cycle [eco_register_inverted u_regs.decode_cycle]
@@ -61,13 +61,22 @@ set live [eco_find_minterm "a live access" $candidates [list $decode_cycle 0 $re
 # starts the FALLBACK_FLAGGED path, so its gate sits beside its driver: 27 um away, it cost that
 # path 9 ps.
 set window_ready [eco_tap "the register window with no lane request" $window_ready 1 $x $y]
-set low_zero [eco_tap "access_addr\[3:0\] zero" $low_zero 1 $x $y]
+set low_zero_taps [lmap part $low_zero_parts {eco_tap "access_addr\[3:0\] zero" $part 1 $x $y}]
 set address_4 [eco_tap "access_addr\[4\] low" [eco_register_inverted {u_regs.access_addr[4]}] 1 $x $y]
 set live [eco_tap "a live access" $live 1 $x $y]
 set live_at [eco_inst_centre [[eco_driver $live] getInst]]
 set reset_inverted [eco_tap "the core reset, inverted" [eco_register_inverted u_core_reset_sync.q] 1 {*}$live_at]
 
-# The new term, beside the flop that it feeds, but for the gate on the live access
+# The new term, beside the flop that it feeds, but for the gate on the live access. Where no net
+# decodes the four low address bits at once, their parts are combined first.
+set low_zero [lindex $low_zero_taps 0]
+set part_count 1
+foreach part [lrange $low_zero_taps 1 end] {
+  set combined [eco_new_net u_regs.block_id_address_low_zero_$part_count]
+  eco_gate AND2x2 [list A $low_zero B $part] $combined [list $x $y]
+  set low_zero $combined
+  incr part_count
+}
 set address_zero_low [eco_new_net u_regs.block_id_address_low]
 eco_gate AND2x2 [list A $window_ready B $low_zero] $address_zero_low [list $x $y]
 set address_zero [eco_new_net u_regs.block_id_address]

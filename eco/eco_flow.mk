@@ -12,13 +12,14 @@ ECO_OUT = $(ECO_WORK)/results/asap7/bodkin_dec/base
 ECO_CHANGES = 1_stop_term 2_status_bit 3_block_id
 ECO_STATES = 0_base $(ECO_CHANGES)
 ECO_MAX_GATES ?= 30
+ECO_CONFIG ?= $(ECO_FLOW_ROOT)/flow/config.mk
 
 # The stock flow in the trial's folder, for the platform's files and the router's command
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ECO_FLOW_ROOT)/flow/config.mk WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_THREADS) \
+  DESIGN_CONFIG=$(ECO_CONFIG) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_THREADS) \
   ECO_THREADS=$(ECO_THREADS)
 
-.PHONY: eco-query-test eco-copy eco-stop-term eco-status-bit eco-block-id eco-changes eco-counts eco-m7 eco-scan \
+.PHONY: eco-query-test eco-found eco-search eco-search-fault eco-copy eco-stop-term eco-status-bit eco-block-id eco-changes eco-counts eco-m7 eco-scan \
   eco-extract eco-timing eco-step-enable eco-gds eco-xor eco-final eco-trial b-route b-checks
 
 # Copy the A database, which is never written
@@ -95,7 +96,7 @@ eco-timing:
 # The step_enable reserve of the A flow's own report, on each change
 eco-step-enable:
 	for change in $(ECO_STATES); do \
-	  $(MAKE) -f $(ECO_FLOW_ROOT)/Makefile flow-step-enable FLOW_WORK=$(ECO_WORK) FLOW_THREADS=$(ECO_THREADS) \
+	  $(MAKE) -f $(ECO_FLOW_ROOT)/Makefile flow-step-enable FLOW_WORK=$(ECO_WORK) FLOW_CONFIG=$(ECO_CONFIG) FLOW_THREADS=$(ECO_THREADS) \
 	    FLOW_DB=$(ECO_OUT)/$$change.odb FLOW_DB_SDC=$(ECO_COPY)/6_final.sdc FLOW_SPEF=$(ECO_OUT)/$$change.spef \
 	    FLOW_REPORT=$(ECO_WORK)/$${change}_step_enable.rpt || exit 1; done
 
@@ -104,7 +105,7 @@ eco-gds:
 	for change in $(ECO_CHANGES); do \
 	  mkdir -p $(ECO_WORK)/gds_$$change/results/asap7/bodkin_dec/base $(ECO_WORK)/gds_$$change/logs/asap7/bodkin_dec/base && \
 	  cp $(ECO_OUT)/$$change.def $(ECO_WORK)/gds_$$change/results/asap7/bodkin_dec/base/6_final.def && \
-	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ECO_FLOW_ROOT)/flow/config.mk \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ECO_CONFIG) \
 	    WORK_HOME=$(ECO_WORK)/gds_$$change NUM_CORES=$(ECO_THREADS) do-gds || exit 1; \
 	  cp $(ECO_WORK)/gds_$$change/results/asap7/bodkin_dec/base/6_final.gds $(ECO_OUT)/$$change.gds; done
 
@@ -125,10 +126,15 @@ eco-final:
 	for suffix in odb def gds; do cp -p $(ECO_OUT)/3_block_id.$$suffix $(ECO_OUT)/6_final.$$suffix || exit 1; done
 	cp -p $(ECO_COPY)/6_final.sdc $(ECO_OUT)/6_final.sdc
 
+# What the rules of the three changes found, in order
+eco-found:
+	cat $(addprefix $(ECO_OUT)/,$(addsuffix _found.txt,$(ECO_CHANGES))) > $(ECO_WORK)/found.txt
+
 # The B stepping from the A database to its GDS, then its checks
 b-route:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-copy
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-changes
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-found
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-counts
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-gds
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-final
@@ -151,3 +157,41 @@ eco-query-test:
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_FLOW_ROOT)/tests/eco/logic_query_test.tcl RUN_LOG_NAME_STEM=logic_query_test \
 	  ECO_DB_IN=$(ECO_OUT)/2_status_bit.odb ECO_DB_OUT=$(ECO_WORK)/logic_query_test.odb \
 	  ECO_DEF_OUT=$(ECO_WORK)/logic_query_test.def
+
+# The search step of the three changes: each rule run on a placed or routed database with the
+# edits left unrouted, failing where a rule finds no net or more than one, and, given a list of
+# what a released run found, where the search finds anything else
+ECO_SEARCH_DB ?= $(ECO_BASE_DIR)/6_final.odb
+ECO_SEARCH_EXPECT ?=
+ECO_SCRIPTS ?= $(ECO_FLOW_DIR)
+ECO_SEARCH_OUT = $(ECO_WORK)/search
+eco-search:
+	@test -f $(ECO_SEARCH_DB) || { echo "eco-search: no database at $(ECO_SEARCH_DB)"; exit 1; }
+	rm -rf $(ECO_SEARCH_OUT)
+	mkdir -p $(ECO_SEARCH_OUT)
+	database=$(ECO_SEARCH_DB); for change in $(ECO_CHANGES); do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/$${change#*_}.tcl RUN_LOG_NAME_STEM=search_$$change ECO_SEARCH=1 \
+	    ECO_DB_IN=$$database ECO_DB_OUT=$(ECO_SEARCH_OUT)/$$change.odb ECO_DEF_OUT=$(ECO_SEARCH_OUT)/$$change.def || exit 1; \
+	  test -s $(ECO_SEARCH_OUT)/$${change}_found.txt || { echo "eco-search: $$change wrote no list"; exit 1; }; \
+	  database=$(ECO_SEARCH_OUT)/$$change.odb; done
+	cat $(addprefix $(ECO_SEARCH_OUT)/,$(addsuffix _found.txt,$(ECO_CHANGES))) > $(ECO_SEARCH_OUT)/found.txt
+	@echo "eco-search: $$(grep -c . $(ECO_SEARCH_OUT)/found.txt) lines found, in $(ECO_SEARCH_OUT)/found.txt"
+	@if [ -n "$(ECO_SEARCH_EXPECT)" ]; then \
+	  if grep -v '^#' $(ECO_SEARCH_EXPECT) | diff - $(ECO_SEARCH_OUT)/found.txt; then echo "eco-search: PASS, as listed in $(ECO_SEARCH_EXPECT)"; \
+	  else echo "eco-search: FAIL, the search differs from $(ECO_SEARCH_EXPECT)"; exit 1; fi; fi
+
+# The search with one rule changed, which must differ from the list of the released run
+ECO_SEARCH_FAULT = $(ECO_FLOW_ROOT)/tests/eco/changed_rule.patch
+eco-search-fault:
+	@test -n "$(ECO_SEARCH_EXPECT)" || { echo "eco-search-fault: no list to compare with"; exit 1; }
+	rm -rf $(ECO_WORK)/changed_rule
+	mkdir -p $(ECO_WORK)/changed_rule
+	cp -r $(ECO_FLOW_DIR) $(ECO_WORK)/changed_rule/eco
+	cp -r $(ECO_FLOW_ROOT)/flow $(ECO_FLOW_ROOT)/scripts $(ECO_WORK)/changed_rule/
+	cd $(ECO_WORK)/changed_rule && patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(ECO_SEARCH_FAULT)
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-search ECO_SCRIPTS=$(ECO_WORK)/changed_rule/eco \
+	  ECO_WORK=$(ECO_WORK)/changed_rule > $(ECO_WORK)/changed_rule/search.log 2>&1; then \
+	  echo "eco-search-fault: FAIL, the search with $(notdir $(ECO_SEARCH_FAULT)) matched the list"; exit 1; \
+	elif grep -q "eco-search: FAIL, the search differs" $(ECO_WORK)/changed_rule/search.log; then \
+	  echo "eco-search-fault: PASS, the changed rule was caught:"; grep "^[<>]" $(ECO_WORK)/changed_rule/search.log | head -6; \
+	else echo "eco-search-fault: FAIL, the search did not run to its comparison"; tail -5 $(ECO_WORK)/changed_rule/search.log; exit 1; fi

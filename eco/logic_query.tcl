@@ -136,6 +136,18 @@ proc eco_table {net leaves} {
 # net and value pairs. Every match is listed; more than one of either polarity, or none, stops
 # the change, since the choice would then be a guess.
 proc eco_find_minterm {what candidates leaf_values depth_limit} {
+  set roots [eco_minterm_roots $what $candidates $leaf_values $depth_limit]
+  if {[llength $roots] == 0} {
+    error "ECO: no net computes $what"
+  }
+  if {[llength $roots] != 1} {
+    error "ECO: [llength $roots] unbuffered nets compute $what: [join [lmap net $roots {$net getName}] {, }]"
+  }
+  return [lindex $roots 0]
+}
+
+# Unbuffered nets among the candidates that compute a minterm, or with complement 1 its inverse
+proc eco_minterm_roots {what candidates leaf_values depth_limit {complement 0}} {
   global eco_block eco_table_memo eco_support_memo
   eco_load_functions
   array unset eco_table_memo
@@ -149,6 +161,9 @@ proc eco_find_minterm {what candidates leaf_values depth_limit} {
     lappend leaves [$net getName]
   }
   set wanted [expr {1 << $row}]
+  if {$complement} {
+    set wanted [expr {~$wanted & ((1 << (1 << [llength $leaves])) - 1)}]
+  }
   set found {}
   foreach name [lsort -unique $candidates] {
     if {[lsearch -exact $leaves $name] >= 0} {
@@ -166,9 +181,7 @@ proc eco_find_minterm {what candidates leaf_values depth_limit} {
   }
   set names [lmap net $found {$net getName}]
   puts "ECO: $what: [llength $found] nets of [llength [lsort -unique $candidates]] candidates ([join $names {, }])"
-  if {[llength $found] == 0} {
-    error "ECO: no net computes $what"
-  }
+  eco_note decode "$what:" {*}$names
   # Buffered copies of one net compute the same; take the one nearest its root
   set roots {}
   foreach net $found {
@@ -179,10 +192,46 @@ proc eco_find_minterm {what candidates leaf_values depth_limit} {
     }
     lappend roots $net
   }
-  if {[llength $roots] != 1} {
+  return $roots
+}
+
+# Nets whose AND computes a minterm: the one net that computes it, else the products of the two
+# halves of the leaves, each found as a net or as the complement of its inverse. Synthesis can
+# share a wide decode between registers or leave it in parts, so the first form is not always there.
+proc eco_find_product {what candidates leaf_values depth_limit} {
+  set roots [eco_minterm_roots $what $candidates $leaf_values $depth_limit]
+  if {[llength $roots] == 1} {
+    return $roots
+  }
+  if {[llength $roots] > 1} {
     error "ECO: [llength $roots] unbuffered nets compute $what: [join [lmap net $roots {$net getName}] {, }]"
   }
-  return [lindex $roots 0]
+  set count [expr {[llength $leaf_values] / 2}]
+  if {$count < 2} {
+    error "ECO: no net computes $what"
+  }
+  set half [expr {$count / 2}]
+  set parts [list [lrange $leaf_values 0 [expr {2 * $half - 1}]] [lrange $leaf_values [expr {2 * $half}] end]]
+  set product {}
+  foreach part $parts index {1 2} {
+    set part_what "$what, part $index of 2"
+    set direct [eco_minterm_roots $part_what $candidates $part $depth_limit]
+    if {[llength $direct] == 1} {
+      lappend product {*}$direct
+      continue
+    }
+    set inverse [eco_minterm_roots "$part_what, inverted" $candidates $part $depth_limit 1]
+    if {[llength $direct] == 0 && [llength $inverse] == 1} {
+      lappend product [eco_complement [lindex $inverse 0]]
+      continue
+    }
+    if {[llength $direct] + [llength $inverse] == 0} {
+      lappend product {*}[eco_find_product $part_what $candidates $part $depth_limit]
+      continue
+    }
+    error "ECO: [llength $direct] nets and [llength $inverse] inverses compute $part_what"
+  }
+  return $product
 }
 
 # Setup timing of the database as it is, at the slow corner, for choosing where to tap a signal:
@@ -195,11 +244,32 @@ proc eco_load_timing {} {
   }
   eco_load_functions
   source [file join [file dirname [info script]] .. flow layer_rc.tcl]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file rootname $::env(ECO_DEF_OUT)]_input.spef
-  write_spef $spef
-  read_spef $spef
+
+  # A placed database has no wires to extract, so its parasitics are estimated from the placement
+  global eco_block
+  set routed 0
+  foreach net [$eco_block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    define_process_corner -ext_model_index 0 X
+
+    # A search leaves the nets of earlier changes unrouted, so their opens are allowed there
+    if {[info exists ::env(ECO_SEARCH)] && $::env(ECO_SEARCH) eq "1"} {
+      extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+    } else {
+      extract_parasitics -ext_model_file $::env(RCX_RULES)
+    }
+    set spef [file rootname $::env(ECO_DEF_OUT)]_input.spef
+    write_spef $spef
+    read_spef $spef
+  } else {
+    source $::env(SET_RC_TCL)
+    estimate_parasitics -placement
+  }
   set ::clock_tree_built 1
   unset -nocomplain ::env(BODKIN_SCAN_EN_FREE)
   read_sdc $::env(BODKIN_SDC)
@@ -294,5 +364,6 @@ proc eco_tap {what net polarity x y} {
   }
   set listed [join [lmap candidate $candidates {format "%s %.1f" [[lindex $candidate 0] getName] [lindex $candidate 1]}] {, }]
   puts "ECO: $what from [$best getName], of [llength $candidates] copies with setup slack in ps at SS: $listed"
+  eco_note tap "$what:" [$best getName]
   return $best
 }

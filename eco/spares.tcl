@@ -2,11 +2,11 @@
 
 # Share the session's state through global variables, because the stock flow's run target
 # sources the change scripts inside a proc
-global eco_block eco_spares eco_taken eco_touched eco_log
+global eco_block eco_spares eco_taken eco_touched eco_log eco_found
 
 # Open a change
 proc eco_open {} {
-  global eco_block eco_spares eco_taken eco_touched eco_log
+  global eco_block eco_spares eco_taken eco_touched eco_log eco_found
   foreach name {ECO_DB_IN ECO_DB_OUT ECO_DEF_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
       error "ECO: $name is not set"
@@ -17,6 +17,7 @@ proc eco_open {} {
   set eco_taken {}
   set eco_touched {}
   set eco_log {}
+  set eco_found {}
   if {[info exists ::env(ECO_THREADS)]} {
     set_thread_count $::env(ECO_THREADS)
   }
@@ -32,6 +33,12 @@ proc eco_open {} {
   puts "ECO: read $::env(ECO_DB_IN), [llength [array names eco_spares]] spare types"
 }
 
+# Note what a rule found, for the list of nets, spares and clock leaves that each change writes
+proc eco_note {kind args} {
+  global eco_found
+  lappend eco_found [join [concat [list $kind] $args] " "]
+}
+
 # Find a hook net of the A stepping by name
 proc eco_hook_net {name} {
   global eco_block
@@ -42,6 +49,7 @@ proc eco_hook_net {name} {
   if {[llength [eco_pins $net OUTPUT]] != 1} {
     error "ECO: hook net $name has [llength [eco_pins $net OUTPUT]] drivers"
   }
+  eco_note hook $name [eco_pin_name [eco_driver $net]]
   return $net
 }
 
@@ -82,6 +90,7 @@ proc eco_register {name} {
   if {[llength $found] != 1} {
     error "ECO: [llength $found] registers match $name"
   }
+  eco_note register $name [[lindex $found 0] getName]
   return [lindex $found 0]
 }
 
@@ -104,15 +113,20 @@ proc eco_is_inverter {inst} {
 proc eco_complement {net} {
   set driver [eco_driver $net]
   if {$driver ne "" && [eco_is_inverter [$driver getInst]]} {
-    return [[[$driver getInst] findITerm A] getNet]
+    set complement [[[$driver getInst] findITerm A] getNet]
+    eco_note complement [$net getName] [$complement getName]
+    return $complement
   }
   foreach iterm [eco_pins $net INPUT] {
     if {[eco_is_inverter [$iterm getInst]]} {
-      return [[[$iterm getInst] findITerm Y] getNet]
+      set complement [[[$iterm getInst] findITerm Y] getNet]
+      eco_note complement [$net getName] [$complement getName]
+      return $complement
     }
   }
   set output [eco_new_net "[$net getName]_inverted"]
   eco_gate INVx1 [list A $net] $output
+  eco_note complement [$net getName] [$output getName]
   return $output
 }
 
@@ -144,6 +158,7 @@ proc eco_nearest_copy {net x y} {
     }
     set frontier $next
   }
+  eco_note copy [$net getName] [$best getName]
   return $best
 }
 
@@ -200,6 +215,7 @@ proc eco_shared_fanin {first second depth_limit} {
   if {[llength $best] != 1} {
     error "ECO: [llength $best] nets are shared nearest by [$first getName] and [$second getName]: $best"
   }
+  eco_note shared [$first getName] [$second getName] [lindex $best 0]
   return [$eco_block findNet [lindex $best 0]]
 }
 
@@ -335,6 +351,7 @@ proc eco_report_spare {inst text} {
   regexp {^spare_(\d+)_} [$inst getName] -> cluster
   puts [format "ECO: %s (cluster %s) at (%.2f, %.2f) um %s" [$inst getName] $cluster \
     [expr {$x / 1000.0}] [expr {$y / 1000.0}] $text]
+  eco_note spare [$inst getName] $text
 }
 
 # Take a spare gate and connect it: inputs as pin and net pairs, the output to a net. Without a
@@ -369,7 +386,7 @@ proc eco_flop {x y} {
 # touched nets are routed in a second session from a DEF in which every other routed net is
 # held as a special net, and their wiring is spliced back into this design's DEF.
 proc eco_finish {} {
-  global eco_block eco_touched eco_taken eco_log
+  global eco_block eco_touched eco_taken eco_log eco_found
   set nets {}
   foreach net $eco_touched {
     if {[lsearch -exact $nets $net] < 0} {
@@ -399,6 +416,25 @@ proc eco_finish {} {
   puts $handle [join $names "\n"]
   close $handle
   write_def ${stem}_edit.def
+
+  # Write what the rules found and what was connected
+  set handle [open ${stem}_found.txt w]
+  foreach line $eco_found {
+    puts $handle $line
+  }
+  foreach entry $eco_log {
+    puts $handle "connect [join $entry { }]"
+  }
+  puts $handle "route [join $names { }]"
+  close $handle
+
+  # In a search, keep the edit unrouted, so that the next change and the early sign-off can read it
+  if {[info exists ::env(ECO_SEARCH)] && $::env(ECO_SEARCH) eq "1"} {
+    write_db $::env(ECO_DB_OUT)
+    write_def $::env(ECO_DEF_OUT)
+    puts "ECO: search only, wrote $::env(ECO_DB_OUT) and $::env(ECO_DEF_OUT) with the touched nets unrouted"
+    return
+  }
 
   # Route the touched nets alone. Where violations are left, the held nets that pass nearest
   # them are routed again too, first within 0.1 um of a violation and then farther out.
