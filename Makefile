@@ -12,13 +12,16 @@ include $(PROJECT_ROOT)/eco/eco_flow.mk
 include $(PROJECT_ROOT)/grade/grade.mk
 include $(PROJECT_ROOT)/compact/compact.mk
 include $(PROJECT_ROOT)/lp/lp.mk
+include $(PROJECT_ROOT)/lp_b/lp_b.mk
 include $(PROJECT_ROOT)/tools/gate_check.mk
+include $(PROJECT_ROOT)/tools/job_wait.mk
+include $(PROJECT_ROOT)/tests/formal/formal.mk
 
 SIGNOFF_CONFIG = signoff/bodkin_dec.toml
 PLACED_DEF = $(FLOW_WORK)/placed.def
 
 .PHONY: lint bench synth place route routed-checks equiv early check signoff signoff-a signoff-b signoff-1ghz \
-  signoff-compact signoff-lp
+  signoff-compact signoff-lp signoff-lp-b
 
 # RTL lint, with the macro models and kit cell models as libraries
 lint:
@@ -69,16 +72,33 @@ routed-checks:
 	$(MAKE) flow-clock-report
 	$(MAKE) scan-check
 
+# The six levels in two chains, which make -j2 runs side by side. Each chain runs in order, since
+# B and the compact derivative read A's layout and synthesis, and the derivative's B stepping its
+# layout. Sign-off runs take a lock, so that one whole sign-off runs at a time, for its memory.
+.PHONY: signoff-chain-a signoff-chain-lp
+signoff: signoff-chain-a signoff-chain-lp
+
+signoff-chain-a:
+	$(MAKE) -j1 signoff-a signoff-b signoff-compact
+
+signoff-chain-lp:
+	$(MAKE) -j1 signoff-lp signoff-lp-b signoff-1ghz
+
+SIGNOFF_RUN = mkdir -p build && flock build/signoff.lock signoff run
+
+# Each rebuilt layout must be the released one, since a respin's metal is good only on the masks
+# of its base
+LAYOUT_DIGEST = python3 scripts/check_layout_digest.py
+
 # Whole sign-off of the A stepping from the RTL to GDS, both modes, every corner, with the
 # project's own checks of the routed layout and the reset simulations first
-signoff: signoff-a signoff-b signoff-1ghz signoff-compact signoff-lp
-
 signoff-a: route
+	$(LAYOUT_DIGEST) --level bodkin_dec --def $(ROUTED_DEF)
 	$(MAKE) routed-checks
 	$(MAKE) reset-sim reset-sim-netlist
 	$(MAKE) views views-check
 	$(MAKE) reset-sim-routed
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # The B stepping: the patched sources and their synthesis, the metal-only change of the routed A
 # database, the change's own checks, and sign-off of the result
@@ -86,14 +106,16 @@ SIGNOFF_B_CONFIG = signoff/bodkin_dec-b.toml
 signoff-b:
 	$(MAKE) b-rtl
 	$(MAKE) b-synth
+	$(LAYOUT_DIGEST) --level bodkin_dec --def $(ROUTED_DEF)
 	$(MAKE) b-route
+	$(LAYOUT_DIGEST) --level bodkin_dec-b --def $(ECO_OUT)/6_final.def
 	$(MAKE) eco-equiv
 	$(MAKE) b-checks
 	python3 scripts/check_slvt_share.py --def $(ECO_OUT)/6_final.def
 	$(MAKE) views views-check VIEWS_REV=b VIEWS_RESULTS=$(ECO_OUT)
 	$(MAKE) reset-sim-routed RESET_ROUTED_NETLIST=$(PROJECT_ROOT)/build/views/b/bodkin_dec.v \
 	  RESET_ROUTED_DIR=$(PROJECT_ROOT)/build/reset_sim_routed_b
-	signoff run $(SIGNOFF_B_CONFIG) $(SIGNOFF_ARGS)
+	$(SIGNOFF_RUN) $(SIGNOFF_B_CONFIG) $(SIGNOFF_ARGS)
 
 # The 1 GHz speed grade: synthesis of the A RTL with the grade's constraints, its own layout in
 # the A outline, its own checks, views and netlist reset simulations, and sign-off
@@ -101,20 +123,22 @@ SIGNOFF_GRADE_CONFIG = signoff/bodkin_dec-1ghz.toml
 signoff-1ghz:
 	$(MAKE) grade-place
 	$(MAKE) grade-route
+	$(LAYOUT_DIGEST) --level bodkin_dec-1ghz --def $(GRADE_RESULTS)/6_final.def
 	$(MAKE) grade-routed-checks
 	$(MAKE) grade-views grade-views-check
 	$(MAKE) grade-reset-sims
-	signoff run $(SIGNOFF_GRADE_CONFIG) $(SIGNOFF_ARGS)
+	$(SIGNOFF_RUN) $(SIGNOFF_GRADE_CONFIG) $(SIGNOFF_ARGS)
 
 # The compact derivative: the A stepping's synthesis in the derivative's outline, its own checks,
 # views and reset simulations, and sign-off
 signoff-compact:
 	$(MAKE) compact-place
 	$(MAKE) compact-route
+	$(LAYOUT_DIGEST) --level bodkin_dec-compact --def $(COMPACT_RESULTS)/6_final.def
 	$(MAKE) compact-routed-checks
 	$(MAKE) compact-views compact-views-check
 	$(MAKE) compact-reset-sims
-	signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	$(SIGNOFF_RUN) $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # The low-power derivative: its patched sources and their synthesis, its own layout in the A
 # outline, the gating check of the twelve bench runs, its own checks, views and reset
@@ -122,8 +146,27 @@ signoff-compact:
 signoff-lp:
 	$(MAKE) lp-place
 	$(MAKE) lp-route
+	$(LAYOUT_DIGEST) --level bodkin_dec-lp --def $(LP_ROUTED_DEF)
 	$(MAKE) lp-gate-check
 	$(MAKE) lp-routed-checks
 	$(MAKE) lp-views lp-views-check
 	$(MAKE) lp-reset-sims
-	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	$(SIGNOFF_RUN) $(LP_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+
+# The B stepping of the low-power derivative: its doubly patched sources and their synthesis, B's
+# metal-only changes on the derivative's routed database, their proofs and checks, the gating check
+# of the twelve bench runs, views, reset simulations and sign-off. It reads the derivative's layout,
+# so signoff-lp runs before it.
+signoff-lp-b:
+	$(MAKE) lp-b-rtl
+	$(MAKE) lp-b-synth
+	$(MAKE) lp-b-gate-check
+	$(LAYOUT_DIGEST) --level bodkin_dec-lp --def $(LP_ROUTED_DEF)
+	$(MAKE) lp-b-route
+	$(LAYOUT_DIGEST) --level bodkin_dec-lp-b --def $(LP_B_RESULTS)/6_final.def
+	$(MAKE) lp-b-equiv
+	$(MAKE) lp-b-checks
+	$(MAKE) lp-b-routed-checks
+	$(MAKE) lp-b-views lp-b-views-check
+	$(MAKE) lp-b-reset-sims
+	$(SIGNOFF_RUN) $(LP_B_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)

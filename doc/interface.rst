@@ -509,6 +509,30 @@ bound to the macro wrappers finds each macro clock pulse in exactly the cycles
 that access the macro. Only its power differs (the specification, The
 low-power derivative).
 
+B stepping of the low-power derivative
+--------------------------------------
+
+The B stepping of the low-power derivative (``bodkin_dec-lp-b``) behaves as
+the B stepping at every port and register, cycle for cycle. Everything in this
+document that holds for the B stepping holds for it: ``ID`` reads 0xB0DC0B01,
+``STATUS.FALLBACK_FLAGGED`` is set and cleared as above, and the stop term
+gives B's shorter latency. Its macro clocks are gated as the low-power
+derivative's, which you cannot see at the ports or registers. The testbench's
+twelve runs pass on its RTL with B's figures (190 cycles of latency on the
+workload, 229 at most), and the macro clock checker passes in every cycle of
+them. Software tells the levels apart by ``ID`` alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``ID``
+   * - ``bodkin_dec``, ``bodkin_dec-1ghz``, ``bodkin_dec-compact``,
+       ``bodkin_dec-lp``
+     - 0xB0DC0A01
+   * - ``bodkin_dec-b``, ``bodkin_dec-lp-b``
+     - 0xB0DC0B01
+
 Integration notes
 -----------------
 

@@ -311,6 +311,24 @@ accepts the last beat of a patch-round only when at least ``224 - S`` cycles
 (218 at 32 rows) have passed since the last beat that it accepted before, so no
 patch-round waits for the lanes or the array after its last beat.
 
+Ingest therefore never holds a patch-round for its lanes, and its
+``job_wait`` register never rises, whatever the readout input does. A lane
+holds its result within ``GROW_CAP - 2`` cycles of its start, and the budget
+keeps ``L + 2C`` within ``GROW_CAP``, so each lane is idle again within
+``GROW_CAP`` cycles (182 at 32 rows). Ingest holds ``rd_ready`` low for a last
+beat until ``224 - S`` cycles have passed, which covers lanes busy for up to
+``221 - S`` cycles after their start. A formal proof covers ingest with the
+lanes bounded in this way, and the lane's time to its result, and a checker
+bound into the testbench sees ``job_wait`` low in all twelve runs (runs/,
+ingest job wait). The erasure slices 2 and 3 of the round buffer
+(``u_erasure2``, ``u_erasure3``) are written at every last beat, because a
+start that had to wait for the lanes would read all six slices at the job's
+address. Their reads (``ren = job_wait & lanes_free``) therefore never happen,
+and an immediate start takes the two slices from the write data. Their
+contents, read clocks and read address cannot be observed at the ports, so no
+test can find a fault there. The RTL keeps the delayed-start path as
+released.
+
 The specification's throughput is one basis per 128 cycles. With the paced
 input the block sustains one patch-round, two bases, per ``224 - S`` cycles:
 one basis per 109 cycles at 32 rows. The sustained workload run of the
@@ -1093,3 +1111,51 @@ rule (at least 2.00% of the derivative's own routed cell area, every point
 within 20 um of each type), the B stepping's hook nets and the ``step_enable``
 reserve of 100 ps at SS, so that the derivative can take the B changes in
 metal. Its IR drop is judged with A's stated macro power.
+
+The B stepping of the low-power derivative
+------------------------------------------
+
+The B stepping of the low-power derivative makes B's three changes in metal
+on the derivative's routed layout, for a customer that takes B's latency
+profile at the derivative's power. It is signed off as ``bodkin_dec-lp-b``,
+whose configuration includes the derivative's locked limits, so it is held to
+every target of A and to the derivative's two power goals over the same
+window. Its ``[frozen]`` table starts from the derivative's routed DEF and
+allows no cell to be added, removed, moved or resized, and the layout XOR
+against that layout shows M1 and every layer below it unchanged.
+
+Its RTL is B's three patches applied after the derivative's patch to a copy of
+the A RTL, bench, model and cases (``make lp-b-rtl`` builds ``build/lp-b``).
+The derivative's patch changes only the four macro wrappers and B's patches
+none of them, so each applies with no offset or fuzz. The level behaves as B
+cycle for cycle at every port and register, so it reads B's identity,
+0xB0DC0B01, and gives B's latency: 190 cycles on the workload (A 207) and at
+most 229 in any run. The derivative's macro clock check runs on its twelve
+bench runs too.
+
+The changes are made by B's scripts in ``eco/`` (``make lp-b-route``), which
+find every net, register, spare and clock leaf by name of the kept hook nets
+and registers, by function and by position, so that the same scripts serve A
+and the derivative. One rule was widened for the derivative. Its synthesis
+decodes the four low address bits of the ``ID`` read in two parts, each a
+product of two bits, where A's has one net for all four. The rule now takes
+the single net where one exists, and otherwise the product of the two halves,
+each found as a net or as the complement of its inverse. On A it still finds
+the single net, and B rebuilds byte for byte as run b3. Each change is proved
+equal to the RTL with the patches up to it and refused against the RTL without
+it (``make lp-b-equiv``).
+
+The spare rule is a target of the layout that carries the spares, the
+derivative's, and it is measured there (2.00% of its routed cell area, every
+point within 20 um of each type). The respin reports the spare gates that each
+change takes against its 30 and the map of free spares that it leaves. A hold
+miss on a new route would be fixed by rerouting or with spare cells within its
+change's 30 gates, never by moving or adding a cell.
+
+Every released layout has the SHA-256 of its routed DEF in
+``runs/released_layouts.sha256``. ``make signoff`` stops before a respin's
+changes when its rebuilt base differs from its digest, and after them when
+the respin's DEF differs from its own, so that a respin is never signed off
+against a base that no mask set holds. The released levels are checked the
+same way after their own routing.
+

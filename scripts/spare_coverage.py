@@ -131,7 +131,22 @@ def main():
     parser.add_argument("--growth", type=float,
                         help=f"routed over placed cell area (default {PLACED_GROWTH} on a placed DEF, 1 on a routed one)")
     parser.add_argument("--step", type=float, default=1.0)
+    parser.add_argument("--taken", help="list of what a respin's changes found (lines 'spare NAME ...'); those "
+                        "spares count as logic, so that the free spares are measured")
     args = parser.parse_args()
+
+    # Read the spares that a respin took, which are logic now
+    taken = set()
+    if args.taken:
+        try:
+            with open(args.taken, encoding="utf-8") as handle:
+                taken = {line.split()[1] for line in handle if line.startswith("spare ") and len(line.split()) > 1}
+        except OSError as error:
+            print(f"spare coverage: FAIL, {error}")
+            return 1
+        if not taken:
+            print(f"spare coverage: FAIL, {args.taken} names no spare")
+            return 1
 
     lefs = args.lef
     if not lefs:
@@ -149,6 +164,7 @@ def main():
     cell_area = 0.0
     missing = set()
     macros = []
+    found_taken = set()
     for name, master, x, y, orient in components:
         if master not in sizes:
             missing.add(master)
@@ -162,7 +178,10 @@ def main():
         if SKIPPED_CELLS.match(master):
             continue
         match = SPARE_NAME.match(name)
-        if match:
+        if match and name in taken:
+            found_taken.add(name)
+            cell_area += width * height
+        elif match:
             spare_area += width * height
             kind = match.group(3)
             if kind in spare_centres:
@@ -172,6 +191,11 @@ def main():
     if missing:
         print(f"spare coverage: FAIL, no LEF size for {sorted(missing)}")
         return 1
+    if taken:
+        if found_taken != taken:
+            print(f"spare coverage: FAIL, taken spares not in the layout: {sorted(taken - found_taken)}")
+            return 1
+        print(f"spare coverage: {len(taken)} spares taken by changes count as logic, the rest are free")
 
     # Measure the distance from every core point to each spare type
     xs = np.arange(x_low, x_high + 1e-9, args.step)

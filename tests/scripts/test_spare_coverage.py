@@ -123,3 +123,25 @@ def test_layout_without_logic_fails(tmp_path):
     code, output = run(path)
     assert code == 1
     assert "FAIL, no standard cells besides spares" in output
+
+
+def test_taken_spares_count_as_logic(tmp_path):
+    path = tmp_path / "taken.def"
+    write_def(path, grid(), GOOD_LOGIC)
+    found = tmp_path / "found.txt"
+    found.write_text("hook u_net _1_/Y\nspare spare_7_11_SDFHx1 on clock clk\nspare spare_7_5_AND2x2 drives n\n")
+    code, output = run(path, "--taken", str(found), "--max-distance", "30")
+    assert "2 spares taken by changes count as logic" in output
+    assert "7 cells" in next(line for line in output.splitlines() if "SDFHx1" in line and "farthest" in line)
+    assert "1.91% of" in share_line(output)
+    assert code == 0
+
+
+def test_taken_spare_missing_from_layout_fails(tmp_path):
+    path = tmp_path / "taken.def"
+    write_def(path, grid(), GOOD_LOGIC)
+    found = tmp_path / "found.txt"
+    found.write_text("spare spare_99_0_TIELOx1 drives n\n")
+    code, output = run(path, "--taken", str(found))
+    assert code == 1
+    assert "taken spares not in the layout" in output
