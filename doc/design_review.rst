@@ -600,3 +600,75 @@ with severity none record what was read and found sound.
      - Reworded.
      - None
 
+Findings M1 to M4
+-----------------
+
+These cases concern the B stepping of the low-power derivative (the
+specification, The B stepping of the low-power derivative). An independent
+reviewer found sound how the patches compose, the stop term against the
+derivative's ``step_enable`` reserve, the status bit's clock and clear strobe
+(both on ``clk``), scan shift with the macro gates' test enable tied low, the
+power window and the identity values. The plan was changed for M1 to M3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The level includes the derivative's limits, whose spares are exactly
+       2.00% of its cells. The changes turn about 1 um2 of spares into logic,
+       so the free spares fall below 2.00% and a cluster that gives up its
+       scan flop leaves its site farther than 20 um from the next. A respin
+       held to the spare rule cannot pass, and no cell may be added.
+     - medium
+     - The spare rule is a target of the layout that carries the spares, the
+       derivative's, and is measured there. The respin reports the gates that
+       each change takes against its 30 and the free spares left by type and
+       distance.
+     - ``make lp-b-routed-checks`` on run lpb1: the derivative has 2.00% and
+       19.6 um; the changes take 1, 8 and 5 gates (``make lp-b-report``), and
+       the free spares are 1.99%, within 39.7 um for AND2x2 and 30.0 um for
+       SDFHx1 (the spare map of the level)
+   * - M2
+     - A later landing changes a shared script or a tool, and the rebuilt
+       derivative differs by one spare cluster. The frozen table, the XOR and
+       the proofs compare the respin with the base rebuilt in the same run, so
+       all pass on metal that matches no mask set. The same holds for B
+       against a rebuilt A.
+     - high
+     - Each released layout has the digest of its routed DEF committed, and
+       ``make signoff`` fails before a respin's changes when its rebuilt base
+       differs, and after them when the respin's DEF differs from its own.
+     - ``runs/released_layouts.sha256`` (a9, b3, grade, c6, lp, lpb1);
+       ``make signoff-lp-b`` on the derivative rebuilt with a hold margin of
+       16 ps stops at the digest check before ``lp-b-route`` (runs/, B
+       stepping of the low-power derivative)
+   * - M3
+     - A rule of the shared ECO scripts, corrected for the derivative, picks
+       another copy of a net on A. The proof passes, B's routes differ from
+       b3, and nothing fails. The new level also has no database in CI for
+       its early sign-off.
+     - medium
+     - CI runs the search step on A's routed layout against the committed list
+       of run b3 and on the derivative's placed database, and the level's
+       early sign-off on that database with the changes applied.
+     - CI steps ``b_search`` (equal to ``eco/b3_found.txt``),
+       ``b_search_fault`` (a changed reset-copy rule is caught),
+       ``lp_b_search`` and ``lp_b_early``; B's DEFs rebuilt byte for byte
+       with the changed scripts
+   * - M4
+     - The macro gates were sized from a TT slew, and SS cells are 1.4 to 1.7
+       times slower, so an SS slew over 60 ps would fail the respin with no
+       metal fix.
+     - low
+     - None. The constraints set no clock-path transition limit, the
+       derivative's clock checks passed, and the respin keeps its tree.
+     - Sign-off clocks check of run lpb1 (16 of 16), on the tree of run lp
+       unchanged (frozen ``clock_tree`` check); the level's clock report gives
+       at most 40.0 ps at the ``clk`` flops at SS and 33.5 ps at TT
+

@@ -481,3 +481,175 @@ The mean late clock arrival at the ``clk`` flops at SS is 302.3 ps (A
 Take the insertion delays, the clock-to-output arcs and the parasitics from the
 derivative's own views.
 
+B stepping of the low-power derivative
+--------------------------------------
+
+The B stepping of the low-power derivative (``bodkin_dec-lp-b``) is the
+low-power derivative's layout with B's three changes made in metal, so it
+behaves as the B stepping at every port and register and draws the
+derivative's power. You connect, constrain and place it as the derivative,
+whose outline, pins, clocks and supply it keeps. Its views come from its final
+layout in ``build/flow/lp-b`` and are read back in the same way::
+
+    make lp-b-views
+    make lp-b-views-check
+
+They go to ``build/views/lp-b/`` with the same file names and top cell.
+Over the sustained traffic of the workload (62 to 90 us), sign-off gives
+49.57 mW for the block and 43.48 mW for the macros (run lpb1), against
+49.60 mW and 43.48 mW for the derivative, since the stop term only ends
+elimination passes sooner.
+
+Software tells every level apart by ``ID`` alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``ID``
+     - Power over 62 to 90 us, mW
+   * - A stepping, ``bodkin_dec``
+     - 0xB0DC0A01
+     - 106.21 (a9, measured for comparison)
+   * - B stepping, ``bodkin_dec-b``
+     - 0xB0DC0B01
+     - not measured
+   * - 1 GHz speed grade, ``bodkin_dec-1ghz``
+     - 0xB0DC0A01
+     - not measured
+   * - Compact derivative, ``bodkin_dec-compact``
+     - 0xB0DC0A01
+     - not measured
+   * - Low-power derivative, ``bodkin_dec-lp``
+     - 0xB0DC0A01
+     - 49.60 (lp)
+   * - B stepping of the low-power derivative, ``bodkin_dec-lp-b``
+     - 0xB0DC0B01
+     - 49.57 (lpb1)
+
+Known weaknesses
+----------------
+
+Each level has the known weaknesses below. None of them is a failed check,
+but you should take them into account when you rely on a level's figures.
+These hold for every level:
+
+- The DRC deck checks 107 of the die's 532 windows a draw, and 85 of 425 on
+  the compact derivative's die. Three draws passed on each layout, so at most
+  321 windows of A's die (255 of the compact derivative's) have been checked.
+- The macros are black boxes with typical views, so their timing, power and
+  IR drop are estimates (see `Macro models`_).
+- The scan shift and reset simulations are zero-delay, and the reset
+  simulation of a routed netlist leaves ``scan_out`` out.
+- At power-up you must keep ``rst_n`` low until ``reg_rst_n`` has acted
+  (interface document, Resets). The gate-level reset simulation fails in the
+  other order.
+- Ingest's delayed-start path cannot be reached from the ports, since
+  ``job_wait`` never rises under the pacing that ingest enforces (runs/,
+  ingest job wait). The contents and read path of the round buffer's erasure
+  slices 2 and 3 (``u_erasure2``, ``u_erasure3``) and the job side of the
+  read address are therefore untested in every level, a fault there can't be
+  seen at the ports, and a mutant drawn there would survive. The two files
+  are still written at every last beat, which costs power in A, B, the grade
+  and the compact derivative.
+
+Weaknesses of the A stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The latest flops, behind the clock gates of the elimination rows, see
+  342 ps of clock latency at SS with derates, over the 300 ps aim.
+- Two register files lead their registers by 23 and 36 ps instead of about
+  50 ps. Their input hold is +18.7 ps and +29.0 ps at FF.
+- The ``STATUS`` read path that B makes live is untimed in A, because the
+  reserved bit is a constant there. In B it has +495.9 ps.
+
+Weaknesses of the B stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The equivalence checker refuses the two bad cases of ``make eco-equiv``
+  with no answer (exit 2), not with a difference and its waves. On the
+  identity change it narrows the difference to ``rdata_core[8]`` but finds
+  no run from the ports that shows it (runs/, B stepping identity).
+- The ECO finds the ``STATUS`` write strobe by a structural rule, which the
+  equivalence proof confirms for this netlist only. If you apply the ECO to
+  another netlist, the rule is unproved there.
+- The identity change finds its decode nets by their functions and its taps
+  by setup slack. It cost the fallback flag's gates 0.9 ps at SS in the
+  ECO's timing.
+
+Weaknesses of the 1 GHz speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The grade misses the 300 ps latency aim. 183 flops come out later at SS
+  with derates, the latest at 318.3 ps (runs/, 1 GHz grade closure, which
+  records three attempts at it).
+- Sign-off's RTL match of the grade leaves 592 of 38,281 compare points to
+  random cycles (29 on A). The project's proof of the grade's placed netlist
+  against the RTL is complete.
+- CI checks the grade's spares at placement with a growth of 1.048 to
+  routing, taken from run grade. The routed check in
+  ``make grade-routed-checks`` is the one that holds the 2.00%.
+
+Weaknesses of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The latest flops still miss the 300 ps latency aim, at 334.8 ps at SS
+  with derates behind the array's clock gates (A 342.1 ps), with the late
+  clock gates sized up as in the grade (runs/, compact derivative
+  floorplans).
+- Sign-off's RTL match leaves 20 of 38,297 compare points to random cycles.
+  The project's proof of the derivative's placed netlist is complete.
+- CI checks the derivative's spares at placement with a growth of 1.073 to
+  routing, taken from run c4. The routed check in
+  ``make compact-routed-checks`` holds the 2.00%. The spare step sizes for a
+  growth of 1.105, measured on run c3, and gives 2.06%.
+- The congestion maps and their region figures are the project's estimate
+  from the router's guides, not the router's own capacity model.
+- Runs c3 and c4, with the same floorplan, differed by 2,111 hold buffers,
+  because a few more spare cells moved the placement. Do not take the hold
+  buffer count as a stable figure of the floorplan.
+
+Weaknesses of the low-power derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The latest flops see 342 ps of clock latency at SS with derates, as in A,
+  over the 300 ps aim.
+- The macro clock pins lead their registers by 37 to 93 ps at FF, where the
+  tree aims them at 50 ps, and by 70 to 141 ps at SS, which the macro inputs'
+  setup pays for.
+- The read gates of register files ``u_erasure2`` and ``u_erasure3`` never
+  open, in the twelve runs or for any input, because ingest's ``job_wait``
+  never rises (runs/, ingest job wait). The gating check shows only that they
+  never pulse, and a gate stuck closed there would pass it.
+- The gating check compares each macro clock with its wrapper's access, so an
+  access wider than needed would pass it. The access duties (runs/,
+  low-power derivative power baseline) are the check on that.
+- The plan's bound holds for the workload's traffic. If your traffic has
+  back-to-back two-beat frames or register writes to the idle configuration,
+  it can exceed a row of the bound, though not the macros' total (the
+  specification, The low-power derivative).
+- The spares are 2.00% of the routed cells (178.6 of 8,921.0 um2), at the
+  bar. CI projects them from placement with a growth of 1.062, from run lp.
+- The 18 tap buffers toggle every cycle and draw 0.26 mW of the 6.12 mW
+  outside the macros.
+- Sign-off's RTL match leaves 31 of 38,301 compare points to random cycles.
+  The project's proof of the placed netlist against the derivative's RTL is
+  complete.
+
+Weaknesses of the B stepping of the low-power derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The spares that the changes leave free are 1.99% of the routed cell area,
+  and the nearest free AND2x2 can be 39.7 um away (AO22x1 30.1 um, SDFHx1
+  30.0 um). A further metal-only change on this level has less reach than on
+  the derivative. The spare rule is the derivative's and is met there.
+- Setup at SS falls from +119.1 ps to +69.9 ps, because the live
+  ``STATUS`` bit 2 lets the timer time an address decode that the
+  derivative's tie held constant.
+- The ECO rule for the ``ID`` change's address decode was widened for the
+  derivative's synthesis. It is shown on the two netlists that exist, A's and
+  the derivative's, each by its own proof. A future netlist could decode the
+  bits in a way that neither form finds, and the search then stops.
+- The derivative's weaknesses stand, the ``erasure2`` and ``erasure3`` read
+  path and register contents among them, which cannot be reached from the
+  ports (the specification, Throughput and pacing).

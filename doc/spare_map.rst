@@ -83,3 +83,19 @@ doc/spare_map_lp.inc``.
 
 .. include:: spare_map_lp.inc
 
+B stepping of the low-power derivative
+--------------------------------------
+
+The level's metal-only changes (``make lp-b-route``, run lpb1) take 1 spare
+gate for the stop term, 8 for the fallback flag, a spare scan flop and a
+buffer among them, and 5 for the stepping identity, one more than on A,
+because the derivative decodes the four low address bits in two parts. The
+map below is the low-power derivative's map with the spares that each change
+took marked in its last column. The spares left free are 1.99% of the routed
+cell area (177.2 of 8,922.5 um2), and every point of the core lies within
+39.7 um of a free AND2x2, 30.1 um of a free AO22x1, 30.0 um of a free SDFHx1
+and 20.4 um of every other type (``make lp-b-routed-checks``). The spare rule
+is the derivative's and is met there, before the changes.
+
+.. include:: spare_map_lp_b.inc
+

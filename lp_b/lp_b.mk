@@ -128,3 +128,9 @@ lp-b-image:
 	  ECO_IMAGE_NETS="$(addprefix $(LP_B_RESULTS)/,1_stop_term_nets.txt 2_status_bit_nets.txt 3_block_id_nets.txt)" \
 	  ECO_IMAGE_OUT=$(LP_B_IMAGE_WORK)/lp_b_changes.png
 	cp -p $(LP_B_IMAGE_WORK)/lp_b_changes.png $(LP_B_ROOT)/doc/images/lp_b_changes.png
+
+# Ten worst setup paths at SS and hold paths at FF of the level, on the parasitics of its last change
+.PHONY: lp-b-paths
+lp-b-paths:
+	cp -p $(LP_B_RESULTS)/3_block_id.spef $(LP_B_RESULTS)/6_final.spef
+	$(LP_FLOW) flow-worst-paths FLOW_RUN=lp-b

@@ -602,6 +602,26 @@ run decided.
      - 0 (sampled windows, three draws on lp), 0 router violations
      - as lp1
      - Release 1.4
+   * - lpb1
+     - 200a016, B's changes on run lp's routed database
+     - metal-only changes (1, 8 and 5 spare gates), checks, views, whole sign-off, SIGNOFF FAIL on the record alone before the level's row existed
+     - +69.9 (sign-off, SS)
+     - 0
+     - +11.3 ps at FF (sign-off), 3,467 buffers as lp
+     - none (ECO route)
+     - 0 (sampled windows), 0 router violations
+     - as lp1
+     - B stepping of the low-power derivative
+   * - lp_digest_probe
+     - 200a016, from lp's placement with hold margin 16 ps
+     - routed; ``make signoff-lp-b`` stopped at the digest check
+     - not read
+     - not read
+     - 188,401 components (lp 187,549)
+     - not read
+     - not run
+     - as lp1
+     - B stepping of the low-power derivative
 
 In the overflow column, "none short" means that every grid edge over the
 router's derated capacity still had free tracks. The clock tree trials are in
@@ -611,8 +631,9 @@ runs b1 and b2q in B stepping, runs b3 and b3f in B stepping identity, and
 the release runs in Release 1.0, Release 1.1, Release 1.2, Release 1.3 and Release 1.4. The 1 GHz grade's baseline
 is in 1 GHz grade baseline and its runs g1 to g8 and grade in 1 GHz grade
 closure. The compact derivative's runs c0 to c7 are in Compact derivative
-floorplans, and the low-power derivative's runs lp1 to lp5 and lp in
-Low-power derivative layout runs, with A's power over its window in
+floorplans, the low-power derivative's runs lp1 to lp5 and lp in
+Low-power derivative layout runs, its B stepping's runs lpb1 and
+lp_digest_probe in B stepping of the low-power derivative, with A's power over its window in
 Low-power derivative power baseline. The grade's flow figures are the flow's timer on its own
 parasitics, read before the constraints, setup at SS and hold at FF in the
 functional mode.
