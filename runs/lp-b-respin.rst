@@ -83,7 +83,15 @@ resized (``count_spare_gates.py``, and the frozen check).
      - 16
      - M2 64.0, M3 75.7, M4 144.2, M5 149.8, M6 54.0, M7 30.2
 
-A took 1, 8 and 4 gates (run b3). Each rerouted net also starts with its
+.. image:: ../doc/images/lp_b_changes.png
+   :width: 600px
+   :alt: B's changes on the low-power derivative's layout
+
+The picture (``make lp-b-image``) draws the die, the macros and the
+elimination array's region as outlines, the nets rerouted by change 1 in
+green, by change 2 in cyan and by change 3 in magenta, and the 14 spares
+taken as yellow squares labelled by cluster and type in the color of their
+change. A took 1, 8 and 4 gates (run b3). Each rerouted net also starts with its
 VIA12 cuts on M1 (0.0 um of M1 wire). The status bit's flop is
 ``spare_20_11_SDFHx1``, clocked by the ungated leaf ``clknet_leaf_132_clk`` of
 ``clk`` and on its scan chain as placed. Its set path (``flagged AND
@@ -173,6 +181,14 @@ record, which needs the level's row in ``runs/signoff.csv``::
     ERROR record       0 of 1 items passed, 0 s
             error run: runs/signoff.csv has no row for bodkin_dec-lp-b: run once with --record, and commit it
     SIGNOFF FAIL bodkin_dec-lp-b (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+A second whole run with ``--record`` (32 min 37 s, beside CI) wrote the
+level's figures to ``runs/signoff.csv``, equal to run lpb1's, and passed::
+
+    PASS  drc          3 of 3 items passed, 1927 s
+    PASS  mutants      2 of 2 items passed, 1945 s
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PASS bodkin_dec-lp-b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1

@@ -74,3 +74,18 @@ bodkin_dec-lp,setup_slack_ns,0.119145
 bodkin_dec-lp,synth_cells,49852
 bodkin_dec-lp,timed_endpoints,52616
 bodkin_dec-lp,wire_length_um,737466
+bodkin_dec-lp-b,bench_cycles_per_basis,109
+bodkin_dec-lp-b,bench_latency_cycles,190
+bodkin_dec-lp-b,cell_area_um2,9099.64
+bodkin_dec-lp-b,core_area_um2,48614.6
+bodkin_dec-lp-b,die_area_um2,50577.4
+bodkin_dec-lp-b,excepted_endpoints,348
+bodkin_dec-lp-b,exceptions,26
+bodkin_dec-lp-b,hold_slack_ns,0.011302
+bodkin_dec-lp-b,max_delays_ns,1.111
+bodkin_dec-lp-b,period_ns,1.111
+bodkin_dec-lp-b,power_mw,49.5725
+bodkin_dec-lp-b,setup_slack_ns,0.069893
+bodkin_dec-lp-b,synth_cells,49849
+bodkin_dec-lp-b,timed_endpoints,52618
+bodkin_dec-lp-b,wire_length_um,738079
