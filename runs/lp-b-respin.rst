@@ -273,7 +273,13 @@ LP_RUN=lp_digest_probe`` stopped before the respin's changes::
 What was not checked
 --------------------
 
-- The level's DRC ran on the sampled windows of its sign-off draw; the draws
-  with ``--seed`` 2 and 3 are recorded with the release.
+- DRC runs on 107 of the die's 532 windows a draw. Besides the draws of runs
+  lpb1 and its record run, ``signoff run signoff/bodkin_dec-lp-b.toml --only
+  drc --seed 2`` and ``--seed 3`` passed on the level's final layout (24 and
+  28 minutes at 4 threads, beside other runs), so at most 321 windows were
+  checked over three seeds::
+
+      PASS  drc          3 of 3 items passed, 1464 s
+      PASS  drc          3 of 3 items passed, 1679 s
 - Power and IR drop rest on the macros' stated power and on typical-only
   macro views, so they are estimates, as for every level.
