@@ -612,6 +612,26 @@ run decided.
      - 0 (sampled windows), 0 router violations
      - as lp1
      - B stepping of the low-power derivative
+   * - release lpb1 1.5
+     - 19bb2e7 (release 1.5)
+     - B's changes on the rebuilt derivative, checks, views, whole sign-off at --release, SIGNOFF PASS; DEF identical to lpb1
+     - +69.9 (sign-off, SS)
+     - 0
+     - +11.3 ps at FF (sign-off), 3,467 buffers as lp
+     - none (ECO route)
+     - 0 (sampled windows, three draws on lpb1), 0 router violations
+     - as lp1
+     - Release 1.5
+   * - release A, B, lp, c6, grade 1.5
+     - 19bb2e7 (release 1.5)
+     - each level rebuilt from a fresh clone to its released DEF digest, whole sign-off at --release, SIGNOFF PASS (compact and grade run again after a full disk)
+     - as their release 1.4 rows
+     - 0
+     - as their release 1.4 rows
+     - as released
+     - 0 (sampled windows), 0 router violations
+     - as released
+     - Release 1.5
    * - lp_digest_probe
      - 200a016, from lp's placement with hold margin 16 ps
      - routed; ``make signoff-lp-b`` stopped at the digest check
@@ -628,7 +648,7 @@ router's derated capacity still had free tracks. The clock tree trials are in
 Clock tree design, runs a5 to a7 in A-stepping sign-off, and runs hold1,
 a8, lat1 and a9 in A layout freeze, the ECO trials in B-stepping ECO trial,
 runs b1 and b2q in B stepping, runs b3 and b3f in B stepping identity, and
-the release runs in Release 1.0, Release 1.1, Release 1.2, Release 1.3 and Release 1.4. The 1 GHz grade's baseline
+the release runs in Release 1.0, Release 1.1, Release 1.2, Release 1.3, Release 1.4 and Release 1.5. The 1 GHz grade's baseline
 is in 1 GHz grade baseline and its runs g1 to g8 and grade in 1 GHz grade
 closure. The compact derivative's runs c0 to c7 are in Compact derivative
 floorplans, the low-power derivative's runs lp1 to lp5 and lp in
