@@ -85,9 +85,11 @@ signoff-chain-lp: signoff-disk-check
 	$(MAKE) -j1 signoff-lp signoff-lp-b signoff-1ghz
 
 # Before any level starts, the build folder's file system must have the whole run's peak free,
-# with a margin (doc/integration.rst, Building)
-SIGNOFF_DISK_NEED_GB ?= 60
-SIGNOFF_DISK_MARGIN_GB ?= 15
+# with a margin. Release 1.6 measured the peak of the build folder at 39.8 GB; the margin is the
+# largest rise between two of its one-minute samples (2.3 GB) and a tenth of the need for logs and
+# scratch files that one run cannot show (BODKIN-DEC integration, Building the six levels).
+SIGNOFF_DISK_NEED_GB ?= 40
+SIGNOFF_DISK_MARGIN_GB ?= 7
 signoff-disk-check:
 	$(call STAMP,the run starts)
 	python3 scripts/check_disk_need.py --path $(PROJECT_ROOT)/build \

@@ -60,6 +60,14 @@ def descendants(table, root):
     return found
 
 
+def is_signoff(command):
+    """A sign-off run itself, which runs as its interpreter with the command's path, and not the
+    lock that waits for it"""
+    words = command.split()
+    return bool(words) and "run" in words and not words[0].endswith("flock") \
+        and any(word == "signoff" or word.endswith("/signoff") for word in words)
+
+
 def folder_sizes(build):
     """Bytes of the build folder and of each folder one and two levels below it"""
     result = subprocess.run(["du", "-b", "--max-depth=2", str(build)], capture_output=True, text=True)
@@ -89,9 +97,7 @@ def main():
                 "time": round(time.time(), 1),
                 "memory_used": meminfo(),
                 "tree_resident": sum(table[pid][1] for pid in tree),
-                "signoff_runs": sorted({table[pid][2] for pid in tree
-                                        if " signoff run " in f" {table[pid][2]} "
-                                        and not table[pid][2].startswith("flock")}),
+                "signoff_runs": sorted({table[pid][2] for pid in tree if is_signoff(table[pid][2])}),
             }
             if count % args.disk_every == 0 and build.is_dir():
                 stat = os.statvfs(build)
