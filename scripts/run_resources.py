@@ -4,11 +4,12 @@
 Reads the samples that resource_monitor.py wrote during the run and the run's make log with
 its stamp lines, and writes each level's times, each level's share of the build folder at the
 end and at its own peak, and the run's peaks. Every folder of the build folder must be given
-to a level or to the shared part in FOLDERS; an unlisted one stops the script.
+to a level or to the common part in FOLDERS; an unlisted one stops the script.
 """
 
 import argparse
 import datetime
+import gzip
 import json
 import pathlib
 import re
@@ -21,7 +22,7 @@ TARGETS = {"signoff-a": "bodkin_dec", "signoff-b": "bodkin_dec-b", "signoff-comp
 CONFIGS = {"signoff/bodkin_dec.toml": "bodkin_dec", "signoff/bodkin_dec-b.toml": "bodkin_dec-b",
            "signoff/bodkin_dec-compact.toml": "bodkin_dec-compact", "signoff/bodkin_dec-lp.toml": "bodkin_dec-lp",
            "signoff/bodkin_dec-lp-b.toml": "bodkin_dec-lp-b", "signoff/bodkin_dec-1ghz.toml": "bodkin_dec-1ghz"}
-SHARED = "shared"
+SHARED = "common"
 CATEGORIES = ["sources, synthesis and proofs", "layout", "ECO work", "simulations", "views", "sign-off folder"]
 
 # Folders of the build folder, one or two levels down, with the level that writes them and what
@@ -119,6 +120,11 @@ def shares(folders):
     return result, unlisted
 
 
+def read_samples(path):
+    text = gzip.decompress(path.read_bytes()).decode() if path.suffix == ".gz" else path.read_text()
+    return [json.loads(line) for line in text.splitlines() if line.strip()]
+
+
 def clock(stamp):
     return datetime.datetime.fromtimestamp(stamp, datetime.timezone.utc).strftime("%H:%M:%S")
 
@@ -135,7 +141,7 @@ def main():
                         help="more samples, read only for the sign-off runs that they saw")
     args = parser.parse_args()
 
-    samples = [json.loads(line) for line in args.samples.read_text().splitlines() if line.strip()]
+    samples = read_samples(args.samples)
     disk = [sample for sample in samples if "folders" in sample]
     if len(samples) < 2 or len(disk) < 2:
         print("run resources: FAIL, too few samples")
@@ -166,7 +172,7 @@ def main():
     runs = {}
     seen_samples = list(samples)
     for extra in args.runs:
-        seen_samples += [json.loads(line) for line in extra.read_text().splitlines() if line.strip()]
+        seen_samples += read_samples(extra)
     seen_samples.sort(key=lambda sample: sample["time"])
     for sample in seen_samples:
         for command in sample["signoff_runs"]:
