@@ -86,7 +86,7 @@ stops at once with the need and the free space. ``SIGNOFF_DISK_NEED_GB`` and
 ``SIGNOFF_DISK_MARGIN_GB`` set the figures.
 
 The run needs about 27 GB of memory at its peak. It has run only on this
-48 GB machine, and no smaller one has been tried. Other jobs running beside
+machine, which has 48 GiB, and no smaller one has been tried. A GB here is 10^9 bytes. Other jobs running beside
 it make it slower. With fewer cores, lower ``FLOW_THREADS`` and the ``-j`` of
 ``SIGNOFF_ARGS`` together. Such a run has not been measured.
 

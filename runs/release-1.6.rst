@@ -156,7 +156,7 @@ the table's precision:
 Disk, memory and time
 ---------------------
 
-``scripts/resource_monitor.py`` took a sample every 5 s and a disk sample
+Here a GB is 10^9 bytes. ``scripts/resource_monitor.py`` took a sample every 5 s and a disk sample
 every 60 s. A memory sample holds the machine's memory in use (``MemTotal``
 less ``MemAvailable``) and the summed resident memory of every process under
 the run. A disk sample holds ``du -b`` of the build folder and of each folder
@@ -171,11 +171,11 @@ level owns. The samples are committed as ``runs/release-1.6-samples.jsonl.gz``.
   disk samples was 2.3 GB. The file system's use above its use at the start
   equalled the build folder throughout, so the run wrote nothing of size
   outside it.
-- The machine's memory in use peaked at 26.7 GB of 47.2 GB, 25.9 GB above
+- The machine's memory in use peaked at 26.7 GB of its 50.7 GB (47.2 GiB), 25.9 GB above
   the start, at 04:50:29. The summed resident memory of the run's processes
   peaked at 26.0 GB at the same time, during the low-power derivative's
-  sign-off, beside B's synthesis and proofs. The largest single process was
-  12.4 GB (``time``).
+  sign-off, beside B's synthesis and proofs. ``time -v`` gave 12.7 GB
+  (12,440,624 KiB) as the largest resident size of a single process.
 - Times are in the table above. Rebuild runs from a level's start to its
   digest check, and checks from there to the end of its checks before
   sign-off. A sign-off starts when it takes the lock, which is the end of
