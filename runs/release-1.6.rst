@@ -304,6 +304,19 @@ sign-off started before it, so A's start, 04:14:54, comes from the stamps
 alone: its checks ended then and no other run held the lock. The disk and
 memory figures all come from the first sampler, which ran for the whole run.
 
+CI
+--
+
+CI (``.ci/run``) in a fresh clone with an empty home folder, after the run,
+and with nothing else running, gave:
+
+- on commit f1ab17c: 55 passed, 0 failed, in 18 minutes 59 seconds;
+- on commit 8ff4861, which adds the records: 55 passed, 0 failed, in
+  20 minutes 22 seconds.
+
+The disk check's tests and the figures script's tests are among its script
+tests.
+
 What was not run
 ----------------
 
