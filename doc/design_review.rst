@@ -238,8 +238,7 @@ held when worked through. These cases failed:
        another word, a refusal or either reset clears it.
      - Register unit test cases for staging (fail on the old RTL, pass now)
    * - E2
-     - A macro access waiting up to about 70 cycles for a free macro cycle
-       outlived a register-port reset, so the access after the reset could be
+     - A macro access waiting for a free macro cycle outlived a register-port reset, so the access after the reset could be
        delayed behind it or a withdrawn write could land.
      - medium
      - The core acts only while the synchronized request is high, and drops

@@ -11,7 +11,8 @@ Ports
 
 Every data port is synchronous to ``clk``, except the register port, which is
 synchronous to ``reg_clk``. A valid/ready transfer happens at a rising edge
-where both are high.
+where both are high. Until a beat is accepted, the source may change or
+withdraw it.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +186,10 @@ A frame carries one patch-round in five beats, in this order:
 site, and a site is the qubit of the same index in both bases. ``rd_patch`` is
 taken from beat 0 and ignored on the other beats.
 
-A malformed frame is dropped and sets ``STATUS.FRAME_ERR``:
+A malformed frame is dropped and sets ``STATUS.FRAME_ERR``. ``FRAME_ERR`` is
+set, and the frame leaves flight, when the beat that makes it malformed is
+accepted (``rd_last`` on beat 0 to 3, or beat 4 without it), not at the end of
+a discard:
 
 - ``rd_last`` on beat 0 to 3: the frame ends there, and the next beat starts a
   new frame.
@@ -202,10 +206,12 @@ hold:
 - at least ``224 - ceil(N/6)`` cycles (218 at 32 rows, the chosen setting) have passed since the
   last accepted beat 4, counted from the cycle of that transfer;
 - the correction slot {round slot, patch} of this frame is free, that is the Z
-  basis of the patch-round that used it before has transferred its ``pf_last``.
+  basis of the patch-round that used it before has transferred its ``pf_last``
+  at least four cycles earlier.
 
 Each patch has a two-bit round counter, which selects its slot and advances
-when a beat 4 is accepted. Both counters and slots start at zero after reset.
+when a beat 4 is accepted. Both counters and slots start at zero after reset,
+and the first beat 4 after a reset is not paced.
 
 Frame-tracker output
 --------------------
@@ -235,7 +241,8 @@ sends the X basis and then the Z basis, four beats each:
 ``pf_patch``, ``pf_basis`` and ``pf_flag`` are constant over a basis, and
 ``pf_flag`` is the same on both bases of a patch-round. A flagged basis carries
 an all-zero correction. Once ``pf_valid`` is high, it and every ``pf_`` output
-hold until the transfer, except through a core reset.
+hold until the transfer, except through a core reset. While ``pf_ready`` is
+high, the four beats of a basis leave in consecutive cycles.
 
 The decode function, the flag conditions and the latency budget are in the
 specification. With ``pf_ready`` held high, the first beat of each basis leaves
@@ -256,7 +263,8 @@ The port is a four-phase handshake at ``reg_clk``:
    it sees ``reg_ack`` low.
 
 An access takes about six ``reg_clk`` cycles, more while a decode keeps a
-macro busy. Every address is acknowledged. An unmapped address reads as zero,
+macro busy, up to about ``GROW_CAP`` ``clk`` cycles (182 at 32 rows) behind a
+column phase of growth. Every address is acknowledged. An unmapped address reads as zero,
 and a write to it or to a read-only register has no effect.
 
 Registers
@@ -379,8 +387,10 @@ pieces that the core took before the reset can still be staged.
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-A patch-round is in flight from the acceptance of its beat 0 until its
-elimination pass ends (or is skipped). It uses the configuration and weight
+A patch-round is in flight from the acceptance of its beat 0 until the array
+has read its last column, ``L + C + 5`` cycles after beat 4 (``L + 3`` when the
+array runs no pass), with ``L`` and ``C`` as in the specification's Latency
+section. It uses the configuration and weight
 table that ``PATCH_CFG`` held when beat 0 was accepted.
 
 .. list-table::
@@ -448,17 +458,17 @@ has a synchronous reset, so a reset acts while its clock runs.
        late synchronizer resolution
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
-     - the same for the front end. An access can wait for a macro as long as
-       the longest decode use of it (about 70 ``clk`` cycles), but the core
-       drops a withdrawn access within 4 ``clk`` cycles of the request
-       falling, well within one ``reg_clk`` cycle
+     - the same for the front end. An access can wait for a macro (see
+       Register port), but the core drops a withdrawn access within 4
+       ``clk`` cycles of the request falling, well within one ``reg_clk``
+       cycle
 
 A core reset (``rst_n`` alone):
 
 - ``rd_ready`` and ``pf_valid`` are forced low by the synchronized reset, so
   the ports close in the cycle in which the logic behind them enters reset. A
-  beat accepted in the two cycles between ``rst_n`` falling and its
-  synchronized copy rising is lost with the rest of the state.
+  beat accepted in the two cycles after ``rst_n`` falls, three with a late
+  synchronizer resolution, is lost with the rest of the state.
 - Every core register returns to its reset value: frames and decodes in
   flight, slot and round counters, pacing, counters, ``CTRL``, ``STATUS`` and
   ``PATCH_CFG``. Macro contents are kept, but undelivered corrections are

@@ -281,6 +281,11 @@ cycle count and ``C`` the columns over both lanes:
    * - Total, Z basis
      - L + 2C + N + S + 12
 
+A decode that runs no pass, because it is flagged before the array or leaves
+no column, takes one skip cycle in place of the load, the steps and the final
+update: X leaves ``L + S + 6`` cycles after beat 4 and Z ``L + S + 10``, with a
+lane stopped at the cap counting ``GROW_CAP``.
+
 The lane count starts at 3 in the cycle after ``lane_start``, so ``L``
 already holds the three cycles from the last beat to the lane start. The
 columns enter at the far end of the array and shift to the window's head,
