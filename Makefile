@@ -65,7 +65,7 @@ route: place
 ROUTED_DEF = $(FLOW_RESULTS)/6_final.def
 routed-checks:
 	python3 scripts/check_hook_nets.py $(FLOW_RESULTS)/6_final.v
-	python3 scripts/spare_coverage.py --def $(ROUTED_DEF)
+	python3 scripts/spare_coverage.py --def $(ROUTED_DEF) --min-share 2.0
 	python3 scripts/check_slvt_share.py --def $(ROUTED_DEF)
 	python3 scripts/check_m7_reserve.py --def $(ROUTED_DEF)
 	$(MAKE) flow-step-enable

@@ -282,7 +282,7 @@ You check a placed or routed run with::
 
 It prints the farthest point for each type and the area share, and exits with
 1 when a point lies beyond 20 um of some type or the share of routed cells
-lies outside 1.9% to 2.1% (``--min-share``, ``--max-share``). On a DEF
+lies outside 2.0% to 2.1% (``--min-share``, ``--max-share``). On a DEF
 without routing the share is taken of 1.065 times the placed cell area
 (``--growth`` sets the factor). Each uncovered area is then listed with its
 bounds, the macros that it lies in, its worst point and that point's distance

@@ -62,6 +62,12 @@ endif
 # Placement
 export PLACE_DENSITY = 0.55
 
+# Spares for at least 2% of the routed cells. Run a9 grew from 8,385 um2 of cells at placement to
+# 8,958.8 um2 routed (1.068), and its spares, sized for 1.065, came to 1.99%. The margin over the
+# measured growth covers a change of about 1% in the buffers that the clock tree, repair and hold
+# fixing add.
+export SPARE_ROUTED_GROWTH = 1.08
+
 # Clock tree and timing repair
 export HOLD_SLACK_MARGIN = 15
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl

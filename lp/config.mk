@@ -6,3 +6,7 @@ include $(LP_CONFIG_DIR)/../flow/config.mk
 
 # The A stepping's outline, after the outline that the derivative's netlist would size
 include $(LP_CONFIG_DIR)/outline.mk
+
+# Spares sized for a growth of 1.065 from placement to routing, at which run lp was laid out; it
+# grew by 1.062 and held 2% or more
+export SPARE_ROUTED_GROWTH = 1.065

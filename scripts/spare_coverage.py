@@ -126,7 +126,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--max-distance", type=float, default=20.0)
-    parser.add_argument("--min-share", type=float, default=1.9, help="least spare share of the routed cell area, in %%")
+    parser.add_argument("--min-share", type=float, default=2.0, help="least spare share of the routed cell area, in %%")
     parser.add_argument("--max-share", type=float, default=2.1, help="largest spare share of the routed cell area, in %%")
     parser.add_argument("--growth", type=float,
                         help=f"routed over placed cell area (default {PLACED_GROWTH} on a placed DEF, 1 on a routed one)")

@@ -1,16 +1,26 @@
 """Spare coverage script on good, thinned, sparse and crowded placements"""
 
+import math
 import pathlib
+import shlex
 import subprocess
 import sys
 
-SCRIPT = pathlib.Path(__file__).resolve().parents[2] / "scripts" / "spare_coverage.py"
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+SCRIPT = ROOT / "scripts" / "spare_coverage.py"
 TYPES = ["TIELOx1", "INVx1", "BUFx2", "NAND2xp5", "NOR2xp33", "AND2x2", "OR2x2",
          "XOR2xp5", "AOI21xp5", "OAI21xp5", "AO22x1", "SDFHx1"]
 
-# Eight clusters take 9.798 um2. Logic of 7,888 NAND2xp5 cells (460.0 um2) puts them at 2.13%
-# of the placed cells, 2.00% of the routed cells projected from it.
-GOOD_LOGIC = 7888
+# Eight clusters take 9.798 um2. Logic of 7,850 NAND2xp5 cells (457.8 um2) puts them at 2.14%
+# of the placed cells, 2.01% of the routed cells projected from it.
+SPARE_AREA = 9.798
+NAND_AREA = 0.05832
+GOOD_LOGIC = 7850
+
+
+def logic_for(share, growth):
+    """Logic cells that put the eight clusters at a share (%) of the routed cells"""
+    return math.ceil(SPARE_AREA / (share / 100.0 * growth * NAND_AREA))
 
 
 def write_def(path, cluster_points, logic_cells, macro=False, routed=False):
@@ -58,7 +68,7 @@ def test_full_grid_passes(tmp_path):
     code, output = run(path)
     assert code == 0
     assert "PASS" in output
-    assert "2.00% of" in share_line(output) and "growth 1.065" in share_line(output)
+    assert "2.01% of" in share_line(output) and "growth 1.065" in share_line(output)
 
 
 def test_thinned_grid_fails(tmp_path):
@@ -130,7 +140,7 @@ def test_taken_spares_count_as_logic(tmp_path):
     write_def(path, grid(), GOOD_LOGIC)
     found = tmp_path / "found.txt"
     found.write_text("hook u_net _1_/Y\nspare spare_7_11_SDFHx1 on clock clk\nspare spare_7_5_AND2x2 drives n\n")
-    code, output = run(path, "--taken", str(found), "--max-distance", "30")
+    code, output = run(path, "--taken", str(found), "--max-distance", "30", "--min-share", "0")
     assert "2 spares taken by changes count as logic" in output
     assert "7 cells" in next(line for line in output.splitlines() if "SDFHx1" in line and "farthest" in line)
     assert "1.91% of" in share_line(output)
@@ -145,3 +155,44 @@ def test_taken_spare_missing_from_layout_fails(tmp_path):
     code, output = run(path, "--taken", str(found))
     assert code == 1
     assert "taken spares not in the layout" in output
+
+
+def spare_calls():
+    """Each call of the spare check in the make files and CI, with its options but the DEF"""
+    calls = []
+    for path in [ROOT / "Makefile", ROOT / ".ci" / "run", *sorted(ROOT.glob("*/*.mk"))]:
+        text = path.read_text().replace("\\\n", " ")
+        for line in text.splitlines():
+            if "spare_coverage.py" not in line or "--def" not in line:
+                continue
+            words = shlex.split(line.split("spare_coverage.py", 1)[1], comments=True)
+            at = words.index("--def")
+            calls.append((f"{path.relative_to(ROOT)}: {line.strip()}", words[:at] + words[at + 2:]))
+    return calls
+
+
+def test_every_level_call_holds_two_percent(tmp_path):
+    # Every call that holds a level to the spare rule, the A stepping's among them, fails a
+    # layout with spares just under 2.0% of the routed cells, placed or routed, and passes one
+    # just over. Calls with --taken report a respin's free spares against no bar.
+    calls = [(where, options) for where, options in spare_calls() if "--taken" not in options]
+    places = [where for where, _ in calls]
+    assert any(where.startswith("Makefile:") and "$(ROUTED_DEF)" in where for where in places)
+    assert any(where.startswith(".ci/run:") and "build/flow/main/placed.def" in where for where in places)
+    assert len(calls) >= 9
+    for where, options in calls:
+        # A given growth applies to any DEF; without one, a placed DEF is scaled and a routed one not
+        if "--growth" in options:
+            cases = [(False, float(options[options.index("--growth") + 1]))]
+        else:
+            cases = [(False, 1.065), (True, 1.0)]
+        for routed, factor in cases:
+            low = tmp_path / "low.def"
+            write_def(low, grid(), logic_for(1.99, factor), routed=routed)
+            code, output = run(low, *options)
+            assert code == 1, f"{where} passed spares at {share_line(output)}"
+            assert share_line(output).endswith("FAIL")
+            high = tmp_path / "high.def"
+            write_def(high, grid(), logic_for(2.01, factor), routed=routed)
+            code, output = run(high, *options)
+            assert code == 0, f"{where} failed spares at {share_line(output)}"
