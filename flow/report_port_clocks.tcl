@@ -17,9 +17,9 @@ source [file join [file dirname [info script]] port_registers.tcl]
 # the mean arrival, an output's launch register at or before it. A register that does both is
 # held to the capture side, because its input comes through the pf_ready logic and its output
 # is a register-to-pin path. Arrivals are midway between early and late, as sign-off takes the
-# mean (the SDC's helper gives it), and a register within the tolerance of its side passes. The
+# mean (the SDC's helper gives it), and a register passes at the mean or on its side of it. The
 # spread about the mean is only printed.
-set tolerance 2.0
+set tolerance 0.0
 set mean [mean_clock_arrival clk]
 set roles [port_registers]
 set out [open $::env(FLOW_REPORT) w]

@@ -90,14 +90,14 @@ grade-from-place:
 	$(MAKE) --no-print-directory -f $(GRADE_ROOT)/Makefile grade-route GRADE_RUN=$(GRADE_RUN)
 
 # Floorplan checks of the placed grade, against the A outline that it keeps, with the starting
-# utilization of the grade's own netlist in that outline
+# utilization of the grade's own netlist in that outline printed, since the outline is A's
 GRADE_WORK = $(GRADE_ROOT)/build/flow/$(GRADE_RUN)
 .PHONY: grade-check grade-early grade-equiv
 grade-check:
 	@test -f $(GRADE_WORK)/placed.def || { echo "grade: no placed layout in $(GRADE_WORK)"; exit 1; }
 	cat $(GRADE_WORK)/outline.mk $(GRADE_DIR)/outline.mk > $(GRADE_WORK)/grade_outline.mk
 	python3 $(GRADE_ROOT)/scripts/check_floorplan.py --def $(GRADE_WORK)/placed.def \
-	  --outline $(GRADE_WORK)/grade_outline.mk --config $(GRADE_DIR)/config.mk
+	  --outline $(GRADE_WORK)/grade_outline.mk --config $(GRADE_DIR)/config.mk --kept-outline
 
 # Constraints and taps of the placed grade in every mode
 grade-early:

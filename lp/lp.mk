@@ -92,13 +92,14 @@ lp-enables:
 	@test -f $(LP_RESULTS)/3_place.odb || { echo "lp: no placed database in $(LP_RESULTS)"; exit 1; }
 	$(LP_FLOW) flow-gate-enables FLOW_DB=$(LP_RESULTS)/3_place.odb FLOW_REPORT=$(LP_WORK)/gate_enables.rpt
 
-# Floorplan checks of the placed derivative, against the A outline that it keeps
+# Floorplan checks of the placed derivative, against the A outline that it keeps, with its own
+# starting utilization in that outline printed
 .PHONY: lp-check lp-early lp-equiv
 lp-check:
 	@test -f $(LP_WORK)/placed.def || { echo "lp: no placed layout in $(LP_WORK)"; exit 1; }
 	cat $(LP_WORK)/outline.mk $(LP_DIR)/outline.mk > $(LP_WORK)/lp_outline.mk
 	python3 $(LP_ROOT)/scripts/check_floorplan.py --def $(LP_WORK)/placed.def \
-	  --outline $(LP_WORK)/lp_outline.mk --config $(LP_DIR)/config.mk
+	  --outline $(LP_WORK)/lp_outline.mk --config $(LP_DIR)/config.mk --kept-outline
 
 # Constraints and taps of the placed derivative in every mode
 lp-early:

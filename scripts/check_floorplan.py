@@ -63,6 +63,10 @@ class Def:
                 r"TRACKS ([XY]) (\S+) DO (\d+) STEP (\d+) LAYER (\S+)", self.text):
             self.tracks.setdefault((layer, axis), (self.um(start), int(count), self.um(step)))
         self.rows = [(self.um(x), self.um(y)) for x, y in re.findall(r"^ROW \S+ \S+ (\S+) (\S+)", self.text, re.M)]
+        self.site_width = min((self.um(step) for step in re.findall(r"^ROW .*? STEP (\d+) ", self.text, re.M)),
+                              default=None)
+        row_ys = sorted({y for _, y in self.rows})
+        self.row_height = min((round(b - a, 6) for a, b in zip(row_ys, row_ys[1:])), default=None)
         self.vias = self.read_vias()
         self.components = self.read_components()
         self.pins = self.read_pins()
@@ -240,17 +244,29 @@ def box_of(design, master, x, y, orient):
     return (x, y, x + width, y + height)
 
 
-def check_utilization(design, outline, target, tolerance, aspect, report):
+def check_utilization(design, outline, target, tolerance, aspect, report, kept=False):
     core = [float(v) for v in outline["CORE_AREA"]]
     die = [float(v) for v in outline["DIE_AREA"]]
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    core_area = core_width * core_height
     start = 100.0 * (float(outline["OUTLINE_CELL_AREA"][0]) + float(outline["OUTLINE_MACRO_AREA"][0])) / core_area
     problems = []
-    if abs(start - target) > tolerance:
-        problems.append(f"the outline starts at {start:.2f}%, not {target}% within {tolerance}")
-    core_aspect = (core[2] - core[0]) / (core[3] - core[1])
-    if abs(core_aspect - aspect) > 0.01:
-        problems.append(f"the core's aspect is {core_aspect:.3f}, not {aspect}")
+    # The core is the target's rectangle rounded to whole sites across and then whole rows up, so
+    # the start can miss the target by half a row over the core's height, and the aspect by a site
+    # over its width and half a row over its height
+    if design.site_width is None or design.row_height is None:
+        problems.append("the DEF has no rows to take the site width and row height from")
+        site, row = 0.0, 0.0
+    else:
+        site, row = design.site_width, design.row_height
+    if tolerance is None:
+        tolerance = target * row / (2 * core_height) + 1e-6
+    aspect_tolerance = aspect * (site / core_width + row / (2 * core_height)) + 1e-6
+    if abs(start - target) > tolerance and not kept:
+        problems.append(f"the outline starts at {start:.3f}%, not {target}% within {tolerance:.3f}")
+    core_aspect = core_width / core_height
+    if abs(core_aspect - aspect) > aspect_tolerance:
+        problems.append(f"the core's aspect is {core_aspect:.4f}, not {aspect} within {aspect_tolerance:.4f}")
     if any(abs(a - b) > 0.002 for a, b in zip(die, design.die)):
         problems.append(f"the DEF's die {design.die} is not the outline's {tuple(die)}")
     macro_area = 0.0
@@ -268,8 +284,9 @@ def check_utilization(design, outline, target, tolerance, aspect, report):
     problems.extend(outside)
     placed = 100.0 * (cell_area + macro_area) / core_area
     report.result("utilization", problems,
-                  f"{start:.2f}% at the start (target {target:g} within {tolerance:g}) on a core of "
-                  f"{core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, aspect {core_aspect:.3f}; "
+                  f"{start:.3f}% at the start ("
+                  f"{'in a kept outline, not held' if kept else f'target {target:g} within {tolerance:.3f}'}) on a core of "
+                  f"{core_width:.3f} x {core_height:.3f} um, aspect {core_aspect:.4f} (within {aspect_tolerance:.4f}); "
                   f"{placed:.2f}% placed, with taps and buffers")
 
 
@@ -471,8 +488,12 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF file (default: the ASAP7 platform's)")
     parser.add_argument("--config", help="the flow's settings, for the utilization, aspect and keep-out")
     parser.add_argument("--utilization", type=float, help="starting utilization in percent (default 46)")
-    parser.add_argument("--tolerance", type=float, default=0.5, help="allowed miss of the utilization in points")
+    parser.add_argument("--tolerance", type=float,
+                        help="allowed miss of the utilization in points (default: what whole rows can cause)")
     parser.add_argument("--aspect", type=float, help="core width over height (default 1.5)")
+    parser.add_argument("--kept-outline", action="store_true",
+                        help="the level keeps another level's outline, whose die and core the outline file "
+                             "gives: the start is printed, not held to the utilization")
     parser.add_argument("--halo", type=float, help="macro keep-out in um (default 2)")
     parser.add_argument("--pin-window", choices=("between", "west"),
                         help="where the south pin window lies: between two south macros, or west of them all "
@@ -511,7 +532,7 @@ def main():
     outline = read_settings(args.outline)
 
     report = Report()
-    check_utilization(design, outline, args.utilization, args.tolerance, args.aspect, report)
+    check_utilization(design, outline, args.utilization, args.tolerance, args.aspect, report, args.kept_outline)
     macros = check_macros(design, outline, args.halo, report)
     check_pins(design, macros, report, args.pin_window)
     check_layers(design, report)

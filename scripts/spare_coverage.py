@@ -70,6 +70,58 @@ def read_def(path):
     return (x_low, y_low, x_high, y_high), components, row_boxes, routed
 
 
+def nearest_distance(points, centres):
+    """Distance from each point to the nearest centre"""
+    nearest = np.full(len(points), np.inf)
+    for start in range(0, len(centres), 64):
+        block = centres[start:start + 64]
+        distance = np.sqrt(((points[:, None, :] - block[None, :, :]) ** 2).sum(axis=2)).min(axis=1)
+        nearest = np.minimum(nearest, distance)
+    return nearest
+
+
+def proven_reach(centres, box, step, limit, tolerance=0.01, smallest=0.0005):
+    """Bound the distance from every point of the box to the nearest centre.
+
+    The distance to a set of points changes by at most the distance moved, so a cell whose centre
+    lies d from the nearest centre holds no point farther than d plus half its diagonal. Cells
+    whose bound passes the limit, or the farthest centre so far by more than the tolerance, are
+    split in four until it no longer does, a cell centre lies beyond the limit, or the cells are
+    smaller than the smallest size. Returns the bound over the box, the farthest cell centre and
+    its distance, and 'ok', 'beyond' or 'undecided'."""
+    x0, y0, x1, y1 = box
+    xs = np.append(np.arange(x0, x1, step), x1)
+    ys = np.append(np.arange(y0, y1, step), y1)
+    low_x, low_y = np.meshgrid(xs[:-1], ys[:-1])
+    high_x, high_y = np.meshgrid(xs[1:], ys[1:])
+    cells = np.stack([low_x.ravel(), low_y.ravel(), high_x.ravel(), high_y.ravel()], axis=1)
+    bound = 0.0
+    worst_point, worst = (x0, y0), -1.0
+    while len(cells):
+        middle = np.stack([(cells[:, 0] + cells[:, 2]) / 2, (cells[:, 1] + cells[:, 3]) / 2], axis=1)
+        radius = np.hypot(cells[:, 2] - cells[:, 0], cells[:, 3] - cells[:, 1]) / 2
+        distance = nearest_distance(middle, centres)
+        far = int(np.argmax(distance))
+        if distance[far] > worst:
+            worst_point, worst = tuple(middle[far]), float(distance[far])
+        if worst > limit:
+            return max(bound, float((distance + radius).max())), worst_point, worst, "beyond"
+        closed = distance + radius <= min(limit, worst + tolerance)
+        if closed.any():
+            bound = max(bound, float((distance + radius)[closed].max()))
+        cells = cells[~closed]
+        if len(cells) and radius[~closed].max() < smallest:
+            return max(bound, float((distance + radius)[~closed].max())), worst_point, worst, "undecided"
+        x_mid = (cells[:, 0] + cells[:, 2]) / 2
+        y_mid = (cells[:, 1] + cells[:, 3]) / 2
+        cells = np.concatenate([
+            np.stack([cells[:, 0], cells[:, 1], x_mid, y_mid], axis=1),
+            np.stack([x_mid, cells[:, 1], cells[:, 2], y_mid], axis=1),
+            np.stack([cells[:, 0], y_mid, x_mid, cells[:, 3]], axis=1),
+            np.stack([x_mid, y_mid, cells[:, 2], cells[:, 3]], axis=1)])
+    return bound, worst_point, worst, "ok"
+
+
 def report_uncovered(points, worst_distance, worst_kind, columns, rows, args, macros, row_boxes):
     """Print each connected area of points beyond the limit for some spare type"""
     uncovered = (worst_distance > args.max_distance).reshape(rows, columns)
@@ -197,9 +249,10 @@ def main():
             return 1
         print(f"spare coverage: {len(taken)} spares taken by changes count as logic, the rest are free")
 
-    # Measure the distance from every core point to each spare type
-    xs = np.arange(x_low, x_high + 1e-9, args.step)
-    ys = np.arange(y_low, y_high + 1e-9, args.step)
+    # Measure the distance from every core point to each spare type: on a grid that takes in the
+    # far edges, for the map of uncovered areas, and bounded over the whole core for the verdict
+    xs = np.unique(np.append(np.arange(x_low, x_high + 1e-9, args.step), x_high))
+    ys = np.unique(np.append(np.arange(y_low, y_high + 1e-9, args.step), y_high))
     grid_x, grid_y = np.meshgrid(xs, ys)
     points = np.stack([grid_x.ravel(), grid_y.ravel()], axis=1)
     failures = 0
@@ -211,20 +264,23 @@ def main():
             print(f"spare coverage: FAIL, no spare {kind}")
             failures += 1
             continue
-        nearest = np.full(len(points), np.inf)
-        for start in range(0, len(centres), 64):
-            block = centres[start:start + 64]
-            distance = np.sqrt(((points[:, None, :] - block[None, :, :]) ** 2).sum(axis=2)).min(axis=1)
-            nearest = np.minimum(nearest, distance)
+        nearest = nearest_distance(points, centres)
         farther = nearest > worst_distance
         worst_distance[farther] = nearest[farther]
         worst_kind[farther] = kind
         worst = int(np.argmax(nearest))
-        verdict = "ok" if nearest[worst] <= args.max_distance else "FAIL"
+        bound, point, distance, state = proven_reach(centres, (x_low, y_low, x_high, y_high), args.step,
+                                                     args.max_distance)
+        if distance < nearest[worst]:
+            point, distance = tuple(points[worst]), float(nearest[worst])
+        verdict = "ok" if state == "ok" else "FAIL"
         if verdict == "FAIL":
             failures += 1
+        reach = {"ok": f"every point within {bound:.2f} um",
+                 "beyond": "a point beyond the reach",
+                 "undecided": f"undecided, bound {bound:.3f} um"}[state]
         print(f"spare coverage: {kind:9s} {len(centres):4d} cells, farthest point "
-              f"({points[worst][0]:.1f}, {points[worst][1]:.1f}) at {nearest[worst]:.1f} um  {verdict}")
+              f"({point[0]:.1f}, {point[1]:.1f}) at {distance:.2f} um, {reach}  {verdict}")
 
     report_uncovered(points, worst_distance, worst_kind, len(xs), len(ys), args, macros, row_boxes)
 

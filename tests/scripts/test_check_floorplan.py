@@ -163,6 +163,40 @@ class CheckFloorplan(unittest.TestCase):
     def test_utilization_off_target_fails(self):
         self.assert_fails(self.run_checker(build_def(), build_outline(cell_area=100.0)), "utilization")
 
+    def test_utilization_beyond_row_rounding_fails(self):
+        # Half a row over the 60 um core allows 0.104 points at 46%, so 46.2% fails and 46.05%
+        # passes
+        macro_area = 2 * 8.36 * 42.0 + 33.25 * 46.8
+        result = self.run_checker(build_def(), build_outline(0.462 * 90 * 60 - macro_area))
+        self.assert_fails(result, "utilization")
+        self.assertIn("within 0.104", result.stdout)
+        result = self.run_checker(build_def(), build_outline(0.4605 * 90 * 60 - macro_area))
+        self.assertEqual(result.returncode, 0, result.stdout)
+
+    def test_kept_outline_prints_the_start(self):
+        # A level that keeps another level's outline is not held to the utilization, but still to
+        # that outline's die
+        macro_area = 2 * 8.36 * 42.0 + 33.25 * 46.8
+        outline = build_outline(0.458 * 90 * 60 - macro_area)
+        self.assert_fails(self.run_checker(build_def(), outline), "utilization")
+        result = self.run_checker(build_def(), outline, extra=("--kept-outline",))
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertIn("45.800% at the start (in a kept outline, not held)", result.stdout)
+        moved = outline.replace("export DIE_AREA = 0 0 94.320", "export DIE_AREA = 0 0 94.374")
+        result = self.run_checker(build_def(), moved, extra=("--kept-outline",))
+        self.assert_fails(result, "utilization")
+        self.assertIn("is not the outline's", result.stdout)
+
+    def test_aspect_beyond_site_and_row_rounding_fails(self):
+        # A core 0.45 um wider than 90 um is 1.5075 wide for its height, past the 0.0043 that a
+        # site across and half a row up allow
+        macro_area = 2 * 8.36 * 42.0 + 33.25 * 46.8
+        outline = build_outline(0.46 * 90.45 * 60 - macro_area).replace(
+            "%.3f %.3f\n" % (CORE[2] / 1000, CORE[3] / 1000), "%.3f %.3f\n" % (CORE[2] / 1000 + 0.45, CORE[3] / 1000))
+        result = self.run_checker(build_def(), outline)
+        self.assert_fails(result, "utilization")
+        self.assertIn("the core's aspect is 1.5075, not 1.5 within 0.0043", result.stdout)
+
 
 if __name__ == "__main__":
     unittest.main(verbosity=2)

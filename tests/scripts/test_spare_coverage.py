@@ -79,6 +79,29 @@ def test_thinned_grid_fails(tmp_path):
     assert "farthest point" in output and "FAIL" in output
 
 
+def test_reach_between_grid_points_fails(tmp_path):
+    # On a 5 um grid no sampled point of the thinned layout lies beyond 20 um, but the core's far
+    # corner lies 22.05 um from the nearest inverter, and the bound over the whole core finds it
+    path = tmp_path / "thinned.def"
+    write_def(path, grid()[:-2], GOOD_LOGIC)
+    code, output = run(path, "--step", "5", "--min-share", "0")
+    assert code == 1
+    line = next(line for line in output.splitlines() if "INVx1" in line and "farthest" in line)
+    assert "(27.0, 59.9) at 22.05 um, a point beyond the reach  FAIL" in line
+
+
+def test_reach_is_bounded_over_the_core(tmp_path):
+    path = tmp_path / "good.def"
+    write_def(path, grid(), GOOD_LOGIC)
+    code, output = run(path)
+    assert code == 0
+    for line in output.splitlines():
+        if "farthest" in line:
+            farthest = float(line.split(" at ")[1].split(" um")[0])
+            bound = float(line.split("every point within ")[1].split(" um")[0])
+            assert farthest <= bound <= farthest + 0.011 and bound <= 20.0
+
+
 def test_too_few_spares_fail(tmp_path):
     path = tmp_path / "sparse.def"
     write_def(path, grid(), 9000)
