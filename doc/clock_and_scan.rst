@@ -24,8 +24,8 @@ and M5.
 
 The builder balances the branches behind the 132 clock gates against the
 free branches, so each gate's clock pin sits ahead of the flops by the delay
-of the gate and its own branch (149 to 274 ps at SS in run a9, against 271 to
-342 ps at the flops).
+of the gate and its own branch (140 to 245 ps at SS in run a10, against 253 to
+346 ps at the flops).
 
 The macros' clock pins are taken off the clock nets before the tree is built.
 Left on, they get a tree of their own that the builder balances coarsely
@@ -53,8 +53,8 @@ Scan chains
 
 Every flop is a mux-scan flop (``SDFHx1``, whose only output is ``QN``, so
 each flop inverts the chain). The scan flops, spare flops included (11,876 in
-run a9), sit on 16 chains, one clock domain to a chain. Chains 0 to 14 hold
-the ``clk`` flops, 785 or 786 each in run a9, and chain 15 holds the 88
+run a10), sit on 16 chains, one clock domain to a chain. Chains 0 to 14 hold
+the ``clk`` flops, 785 or 786 each in run a10, and chain 15 holds the 88
 ``reg_clk`` flops.
 Shift runs at 100 MHz in mode ``scan_shift``, with ``scan_en`` high.
 
@@ -88,10 +88,10 @@ Results
 -------
 
 The figures are from ``make flow-clock-report`` on the routed database of
-run a9, the frozen A layout, one corner at a time with the flow's parasitics
+run a10, the A layout, one corner at a time with the flow's parasitics
 and the SDC's 5% derates. Sign-off's own figures for the same layout are a
-mean latency of 273.5 ps, 65.4 ps of skew, 32.4 ps of port-register skew and
-37.6 ps of clock slew at TT (runs/, A layout freeze).
+mean latency of 264.4 ps, 83.4 ps of skew, 31.0 ps of port-register skew and
+40.8 ps of clock slew at TT (runs/, A stepping spare share).
 
 .. list-table::
    :header-rows: 1
@@ -102,35 +102,35 @@ mean latency of 273.5 ps, 65.4 ps of skew, 32.4 ps of port-register skew and
      - FF
    * - ``clk`` latency at the flops
      - under 300 ps
-     - 271 to 342 ps, mean 299
-     - 162 to 215 ps, mean 180
+     - 253 to 346 ps, mean 290 (not met)
+     - 154 to 219 ps, mean 179
    * - ``clk`` skew at the flops
      - 
-     - 71 ps
-     - 53 ps
+     - 93 ps
+     - 66 ps
    * - Skew among registers on port paths
      - 30 ps, or 5% of the period (sign-off's measure)
-     - 32.4 ps (sign-off); 59 ps late spread in this report
+     - 31.0 ps (sign-off); 66 ps late spread in this report
      - 40 ps late spread
    * - ``reg_clk`` latency and skew
      - 
-     - 74 to 77 ps, 3 ps
-     - 40 to 45 ps, 5 ps
+     - 71 to 74 ps, 4 ps
+     - 41 to 46 ps, 5 ps
    * - Macro clock lead over their registers
      - about 50 ps
-     - 23 to 74 ps
+     - 43 to 76 ps
      - 
    * - Latest capture after launch on a scan link
      - 
-     - 28.1 ps
-     - 14.3 ps
+     - 27.6 ps
+     - 15.3 ps
    * - Clock slew at the flops
      - 60 ps at TT
-     - 45 ps (38 ps at TT)
+     - 49 ps (42 ps at TT)
      - 
    * - Hold buffers
      - 
-     - 3,797
+     - 4,266
      - 
 
 The buffers behind the 132 clock gates are sized up to BUFx12f after the tree
@@ -138,34 +138,31 @@ is built (``flow/size_gated_clocks.tcl``). The tree builder gives each gated
 branch BUFx4 buffers that take about 60 ps a stage, and before the change the
 flops behind the elimination rows' gates came out at up to 363 ps (run a8).
 
-The latency aim is met by the mean and missed by about half of the flops at
-SS with the late derate, the latest at 342 ps, behind the clock gates of the
-elimination rows. The gates sit on the tree's leaves, so each gated branch
+The latency target is met by the mean and missed by the latest flops at SS
+with the late derate, at up to 346 ps, behind the clock gates of the
+elimination rows (``signoff/pending`` lists it). The gates sit on the tree's leaves, so each gated branch
 adds the gate and its own buffers to the path of a free leaf, and the builder
 then balances the free branches to the gated ones. Bringing every flop under
 300 ps would need the gates moved towards the root, one gate for a group of
 rows, which the frozen RTL does not allow. It stands because the latency
 reaches the top level only through the port budgets, which count from the
-mean arrival, and because the spread that matters for hold (skew 71 ps at
-SS, 53 ps at FF) is mended by repair with hold slack of +12.7 ps at FF
+mean arrival, and because the spread that matters for hold (skew 93 ps at
+SS, 66 ps at FF) is mended by repair with hold slack of +10.6 ps at FF
 left.
 
 The macro taps are chosen from the placement's estimates and corrected over
 three rounds, but routing and repair move the registers' arrivals after that.
-Two register files come out with less than the planned 50 ps lead:
-``u_ingest.u_syndrome_x`` leads by 23 ps and ``u_ingest.u_syndrome_z`` by
-36 ps (the other four by 38 to 44 ps). The lead serves hold at the macro's
+The register files come out with less than the planned 50 ps lead:
+``u_ingest.u_syndrome_z`` leads by 43 ps and ``u_ingest.u_syndrome_x`` by
+45 ps, the four others by 52 to 57 ps. The lead serves hold at the macro's
 data inputs, and the hold buffers that repair adds there make up the
-difference: sign-off of run a9 gives +18.7 ps of hold at FF at the worst
-input of ``u_syndrome_x`` (``wdata_in[59]``) and +29.0 ps at ``u_syndrome_z``
-(``wdata_in[11]``), both above the design's worst hold of +12.7 ps, so the
-shorter lead costs hold buffers and no margin. It stands for that reason.
+difference; sign-off's worst hold in the whole design is +10.6 ps at FF, so
+the shorter lead costs hold buffers and no margin.
 
-Repair added 3,797 hold buffers in all (2,586 in the tree stage and 1,211
-after global routing), against 4,053 in run a7 and 10,216 with the stock
-tree in run full1. Hold repair keeps 100 ps of setup slack where it can
-(runs/, A layout freeze), so none of the ten worst setup paths at SS carries
-a hold cell.
+Repair added 4,266 hold buffers in all (2,677 in the tree stage and 1,589
+after global routing), against 3,797 in run a9, 4,053 in run a7 and 10,216
+with the stock tree in run full1. Hold repair keeps 100 ps of setup slack
+where it can (runs/, A layout freeze).
 
 Compact derivative
 ------------------
@@ -184,38 +181,38 @@ more, both set in ``compact/config.mk``:
   mean. Run c4 ended chain 7 on an array leaf 60.1 ps after the mean and failed
   that check.
 
-Its tree in run c6, from ``make flow-clock-report``, beside run a9's:
+Its tree in run c6, from ``make flow-clock-report``, beside run a10's:
 
 .. list-table::
    :header-rows: 1
 
    * - Item at SS
-     - A stepping (a9)
+     - A stepping (a10)
      - Compact derivative (c6)
    * - ``clk`` latency at the flops
-     - 271 to 342 ps, mean 299
+     - 253 to 346 ps, mean 290
      - 243 to 335 ps, mean 274
    * - ``clk`` skew at the flops, SS and FF
-     - 71 ps and 53 ps
+     - 93 ps and 66 ps
      - 92 ps and 75 ps
    * - Late spread of the registers on port paths
-     - 59 ps
+     - 66 ps
      - 45 ps
    * - Macro clock lead over their registers
-     - 23 to 74 ps
+     - 43 to 76 ps
      - 42 to 78 ps
    * - Latest capture after launch on a scan link
-     - 28.1 ps
+     - 27.6 ps
      - 23.3 ps
    * - Clock slew at the flops, TT
-     - 38 ps
+     - 42 ps
      - 37 ps
    * - Hold buffers
-     - 3,797
+     - 4,266
      - 3,490
 
 The clock enters in the south window, as in A, and the smaller core shortens
-the trunk, so the free leaves come out earlier (243 ps against 271 ps), while
+the trunk, so the free leaves come out earlier (243 ps against 253 ps), while
 the gated branches behind the array's rows keep their length. The latest flops
 still miss the 300 ps aim, as in A.
 
@@ -241,48 +238,48 @@ A's own step, a buffer at the macro pin hung on the tap that gives the lead at
 SS, did not carry over. Hung on the tree directly, the gates either fell short
 of the lead, because the loaded tap wires took 43 to 65 ps (run lp1), or lost
 it at FF, where the wires' delay does not shrink as the cells' does (run lp3,
-1,358 hold buffers at macro inputs against A's 760), or slowed the flops by up
+1,358 hold buffers at macro inputs against run a9's 760), or slowed the flops by up
 to 88 ps through the upper nets (runs lp2 and lp4). runs/, low-power
 derivative layout runs, gives each.
 
-Its tree in run lp, from ``make lp-routed-checks``, beside run a9's:
+Its tree in run lp, from ``make lp-routed-checks``, beside run a10's:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - A stepping (a9)
+     - A stepping (a10)
      - Low-power derivative (lp)
    * - ``clk`` latency at the flops, SS
-     - 271 to 342 ps, mean 299
+     - 253 to 346 ps, mean 290
      - 282 to 342 ps, mean 302
    * - ``clk`` skew at the flops, SS and FF
-     - 71 ps and 53 ps
+     - 93 ps and 66 ps
      - 60 ps and 44 ps
    * - Late spread of the registers on port paths, SS
-     - 59 ps
+     - 66 ps
      - 37 ps
    * - Macro clock lead over their registers, SS
-     - 23 to 74 ps
+     - 43 to 76 ps
      - 70 to 141 ps
    * - Macro clock lead over their registers, FF
      - not reported
      - 37 to 93 ps
    * - Latest capture after launch on a scan link, SS
-     - 28.1 ps
+     - 27.6 ps
      - 30.2 ps
    * - Clock slew at the flops, TT
-     - 38 ps
+     - 42 ps
      - 39 ps
    * - Hold buffers
-     - 3,797
+     - 4,266
      - 3,467
 
 Aimed at FF, the leads come out larger at SS, where the buffer and the gate
 are slower. The macro inputs' setup at SS pays for it and still meets (the
 specification, The low-power derivative). ``make flow-hold-report`` lists the
 hold buffers by launch and capture group: 141 of them stand at macro inputs
-(A 760), and the rest pad short register-to-register paths whose skew is a few
+(A 434), and the rest pad short register-to-register paths whose skew is a few
 picoseconds, in groups that move between runs with the tree's leaf grouping.
 The latest flops still miss the 300 ps aim, as in A.
 

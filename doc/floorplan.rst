@@ -264,13 +264,14 @@ within half the reach, or at the point itself where the cluster would
 otherwise miss it. Last, every cluster whose points all lie within reach of
 another cluster is removed, the clusters that cover fewest points first.
 
-The spares take 2% of the routed layout's standard-cell area, not counting
-spares, taps and fill. The clock tree, repair and hold buffers come after
-placement and added 6.5% to the cells of run a7, so the script aims at 2% of
-1.065 times the cell area after global placement. Coverage needs less area
-than that. Groups of extra gates make up the rest where the B stepping's
-changes land: at the cells on ``u_elim.step_enable`` and
-``u_elim.unpivoted_syndrome_zero``, at the cells on
+The spares take at least 2% of the routed layout's standard-cell area, not
+counting spares, taps and fill; the tie cells of clusters and groups count as
+spares. The clock tree, repair and hold buffers come after placement and add
+about 7% (6.9% in run a10), so the A stepping's script aims at 2% of 1.08
+times the cell area after global placement (``SPARE_ROUTED_GROWTH``), and
+rounds to whole groups. Coverage needs less area than that. Groups of extra
+gates make up the rest where the B stepping's changes land: at the cells on
+``u_elim.step_enable`` and ``u_elim.unpivoted_syndrome_zero``, at the cells on
 ``u_assemble.fallback_used``, and at the flops of the ``STATUS`` register. A
 group holds a low tie cell and four each of ``NAND2xp5``, ``NOR2xp33``,
 ``INVx1``, ``AOI21xp5``, ``OAI21xp5`` and ``BUFx2``. The groups are spread on
@@ -280,44 +281,48 @@ You check a placed or routed run with::
 
     python3 scripts/spare_coverage.py --def build/flow/RUN/placed.def
 
-It prints the farthest point for each type and the area share, and exits with
-1 when a point lies beyond 20 um of some type or the share of routed cells
-lies outside 2.0% to 2.1% (``--min-share``, ``--max-share``). On a DEF
-without routing the share is taken of 1.065 times the placed cell area
-(``--growth`` sets the factor). Each uncovered area is then listed with its
-bounds, the macros that it lies in, its worst point and that point's distance
-from the nearest row. Points are taken on a 1 um grid from the core's
-lower-left corner (``--step`` sets it), in die coordinates.
+It prints, for each type, the farthest point found and a bound on the
+distance from every point of the core, and the area share. It exits with 1
+when some point lies beyond 20 um of a type or the share of routed cells lies
+outside 2.0% to 2.1% (``--min-share``, ``--max-share``). On a DEF without
+routing the share is taken of 1.065 times the placed cell area, or of the
+factor that ``--growth`` gives. The bound holds for every point, not only
+sampled ones: the core is cut into 1 um squares (``--step``), clipped at the
+far edges, and a square whose centre lies d from the nearest cell of a type
+holds no point farther than d plus half its diagonal. Squares whose bound
+passes 20 um, or the farthest centre so far by more than 0.01 um, are split in
+four until they no longer do, a centre lies beyond 20 um, or they are smaller
+than 0.5 nm, which fails as undecided. Each uncovered area is then listed with
+its bounds, the macros that it lies in, its worst point and that point's
+distance from the nearest row, in die coordinates.
 
-Run a8 places 114 clusters (38 on the grid, 20 moved off macros, 56 for
-coverage, 12 pruned) and 25 groups of extra gates (9 at the elimination
-array, 8 at the output stage, 8 at the ``STATUS`` flops), 178.6 um2 in all.
-That is 2.13% of the cells at placement and 1.99% of the 8,958.8 um2 of
-routed cells. Run a7 had 175 clusters for 214.3 um2, 2.39% of its routed
-cells. The farthest points on the routed layout are:
+Run a10 places 114 clusters (38 on the grid, 20 moved off macros, 56 for
+coverage, 12 pruned) and 27 groups of extra gates (9 each at the elimination
+array, the output stage and the ``STATUS`` flops), 181.7 um2 in all. That is
+2.16% of the 8,405.2 um2 of cells at placement and 2.02% of the 8,983.8 um2 of
+routed cells. The bounds on the routed layout are:
 
 .. list-table::
    :header-rows: 1
 
    * - Types
      - Cells
-     - Farthest point (um)
-   * - ``INVx1``, ``NOR2xp33``
-     - 214 each
-     - 19.3
-   * - ``BUFx2``, ``NAND2xp5``, ``AOI21xp5``, ``OAI21xp5``
-     - 214 each
-     - 19.2
+     - Every point within (um)
+   * - ``INVx1``, ``NOR2xp33``, ``OAI21xp5``
+     - 222 each
+     - 19.56, 19.50, 19.47
+   * - ``BUFx2``, ``NAND2xp5``, ``AOI21xp5``
+     - 222 each
+     - 19.42, 19.35, 19.31
    * - ``AND2x2``, ``OR2x2``, ``XOR2xp5``, ``AO22x1``
      - 114 each
-     - 19.2
+     - 19.39, 19.31, 19.41, 19.38
    * - ``SDFHx1``
      - 114
-     - 19.6
+     - 19.82
 
-The tightest points lie on the centre lines of the six ``fakeram7_64x256``
-macros (33.25 um wide), 18.6 um from the rows on either side, and at the
-core's corners. The spare-cell map in doc/ lists every spare with its place,
+The farthest points lie on the centre lines of the six ``fakeram7_64x256``
+macros (33.25 um wide), 18.6 um from the rows on either side. The spare-cell map in doc/ lists every spare with its place,
 tie net and, for the flops, clock leaf and chain position
 (``scripts/spare_map.py`` writes it from the routed DEF).
 
@@ -512,8 +517,12 @@ exits with 1 when any fails:
    * - Check
      - Passes when
    * - utilization
-     - the outline starts at 46% within 0.5 points, the core's aspect is 1.5,
-       and the DEF's die and macro area match the outline
+     - the outline starts at 46% and the core's aspect is 1.5, each within
+       what rounding the core to whole sites across and whole rows up can
+       cause (0.034 points and 0.0014 on A's core), and the DEF's die and
+       macro area match the outline. The 1 GHz grade and the low-power
+       derivative keep A's outline (``--kept-outline``): their start is
+       printed, and their die is held to A's
    * - macro orientation
      - every macro is R0, MY or MX
    * - macro keep-out

@@ -1035,8 +1035,9 @@ Power budget
 ~~~~~~~~~~~~
 
 A's routed layout, measured by sign-off over the same window, draws
-106.21 mW, of which 100.04 mW is in the macros (runs/, low-power derivative
-power baseline):
+106.31 mW, of which 100.04 mW is in the macros (run a10, runs/, A stepping
+spare share; run a9 drew 106.21 mW, runs/, low-power derivative power
+baseline):
 
 .. list-table::
    :header-rows: 1
@@ -1062,11 +1063,11 @@ power baseline):
      - 57.6
      - 43.48
    * - Clock tree, sequential, combinational, cell leakage
-     - 6.17
+     - 6.27
      - 12.4
      - 6.12
    * - Block
-     - 106.21
+     - 106.31
      - 70.0
      - 49.60
 

@@ -1,8 +1,8 @@
 Spare-cell map
 ==============
 
-The A stepping carries 1,993 spare cells for metal-only changes: 114 clusters
-of one tie cell and one each of eleven types, placed for coverage, and 25
+The A stepping carries 2,043 spare cells for metal-only changes: 114 clusters
+of one tie cell and one each of eleven types, placed for coverage, and 27
 groups of a tie cell and 24 extra gates at the places where the B stepping's
 changes land (see the floorplan guide, Spare cells). Every spare input is tied
 low through its cluster's tie net, each spare cell is fixed where it was

@@ -62,10 +62,10 @@ endif
 # Placement
 export PLACE_DENSITY = 0.55
 
-# Spares for at least 2% of the routed cells. Run a9 grew from 8,385 um2 of cells at placement to
-# 8,958.8 um2 routed (1.068), and its spares, sized for 1.065, came to 1.99%. The margin over the
-# measured growth covers a change of about 1% in the buffers that the clock tree, repair and hold
-# fixing add.
+# Spares for at least 2% of the routed cells. Sized for a growth of 1.065 and rounded to whole
+# groups, run a9's came to 1.99%. At this setting run a10 grew by 1.069 (8,405.2 um2 of cells at
+# placement, 8,983.8 um2 routed) and holds 2.02%; the margin covers about 1% more buffers from
+# the clock tree, repair and hold fixing.
 export SPARE_ROUTED_GROWTH = 1.08
 
 # Clock tree and timing repair

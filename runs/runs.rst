@@ -652,13 +652,43 @@ run decided.
      - 0 (sampled windows), 0 router violations
      - as released
      - Release 1.6
+   * - a10
+     - 5d1af41 (A's spares sized for a growth of 1.08)
+     - GDS, whole sign-off with --record, SIGNOFF PASS
+     - +107.3 (sign-off, SS)
+     - 0
+     - +10.6 ps at FF (sign-off), 4,266 buffers
+     - not read
+     - 0 (sampled windows), 0 router violations
+     - 9,165.5 um2 of cells, 48.6% routed, spares 2.02%
+     - A stepping spare share
+   * - b4
+     - 5d1af41, with the frozen check's list of run b4
+     - metal-only ECO of a10 (three changes) to GDS, whole sign-off with --record, SIGNOFF PASS
+     - +107.5 (sign-off, SS)
+     - 0
+     - +10.6 ps at FF (sign-off)
+     - none (ECO route of 4, 18 and 13 nets)
+     - 0 (sampled windows), 0 router violations
+     - as a10
+     - A stepping spare share
+   * - grade, c6, lp rebuilt
+     - fafb38d
+     - each routed again to its released DEF digest, mended checks passing
+     - as released
+     - 0
+     - as released
+     - as released
+     - not run
+     - as released
+     - A stepping spare share
 
 In the overflow column, "none short" means that every grid edge over the
 router's derated capacity still had free tracks. The clock tree trials are in
 Clock tree design, runs a5 to a7 in A-stepping sign-off, and runs hold1,
 a8, lat1 and a9 in A layout freeze, the ECO trials in B-stepping ECO trial,
 runs b1 and b2q in B stepping, runs b3 and b3f in B stepping identity, and
-the release runs in Release 1.0, Release 1.1, Release 1.2, Release 1.3, Release 1.4, Release 1.5 and Release 1.6. The 1 GHz grade's baseline
+the release runs in Release 1.0, Release 1.1, Release 1.2, Release 1.3, Release 1.4, Release 1.5 and Release 1.6, and runs a10 and b4 in A stepping spare share. The 1 GHz grade's baseline
 is in 1 GHz grade baseline and its runs g1 to g8 and grade in 1 GHz grade
 closure. The compact derivative's runs c0 to c7 are in Compact derivative
 floorplans, the low-power derivative's runs lp1 to lp5 and lp in
