@@ -348,13 +348,13 @@ grade). Each would break the grade's plan without the fix given for it.
        the mean (-12.5 to +42.2 ps at SS) and fails on run g1, which had
        three (runs/, 1 GHz grade closure)
    * - G4
-     - A's spares are 1.99% of its routed cell area, so a spare grid copied
+     - A's spares were 1.99% of its routed cell area (run a9), so a spare grid copied
        from A falls under 2% as soon as the grade adds a cell.
      - low
      - The spares are sized from the grade's routed cell area, at least
        2.00% of it.
      - The spare coverage script on the grade's routed layout: 180.2 um2,
-       2.03% of the routed cells, every point within 19.6 um of each type
+       2.03% of the routed cells, every point within 19.82 um of each type
        (run grade)
    * - G5
      - The locked testbench cannot grow beyond its twelve runs, so a port
@@ -416,7 +416,7 @@ it.
      - Grid points on a macro move to the nearest free row, and clusters are
        added at the farthest points until the measured coverage holds.
      - The spare coverage script on run c6's placed and routed DEF: every
-       point within 19.5 um of each type, 18 clusters moved off macros and
+       point within 19.75 um of each type, 18 clusters moved off macros and
        63 added for coverage, 2.06% of the routed cells (runs/, compact
        derivative floorplans)
    * - C4
@@ -439,7 +439,7 @@ it.
      - The multiplexer type is an AO22x1 with the cluster's inverter, as in
        A's script.
      - The spare coverage script lists AO22x1 among its eleven types on run
-       c6, farthest point 19.1 um
+       c6, every point within 19.34 um
 
 Findings L1 to L3 and P1 to P14
 -------------------------------
@@ -630,7 +630,7 @@ power window and the identity values. The plan was changed for M1 to M3.
        each change takes against its 30 and the free spares left by type and
        distance.
      - ``make lp-b-routed-checks`` on run lpb1: the derivative has 2.00% and
-       19.6 um; the changes take 1, 8 and 5 gates (``make lp-b-report``), and
+       19.82 um; the changes take 1, 8 and 5 gates (``make lp-b-report``), and
        the free spares are 1.99%, within 39.7 um for AND2x2 and 30.0 um for
        SDFHx1 (the spare map of the level)
    * - M2

@@ -49,12 +49,14 @@ These are the outline figures at RTL freeze. The RTL is frozen at commit
 After the freeze, an RTL change needs a reason from a report, a review or a
 failing test, given in its commit.
 
-The A layout is frozen too, at the commit that adds this paragraph, with run
-a9. From then on the RTL, the A flow's scripts and settings (``flow/``,
-``tools/``, ``signoff/bodkin_dec.toml``, the constraints) and the A testbench
-stay as they are, so that ``make route`` rebuilds the same A database, which
-the B stepping's metal-only change starts from. The B stepping's changes live
-in ``eco/`` and in its own sign-off configuration. A change to the A sources
+The A layout was frozen with run a9 and laid out once more, as run a10 at
+commit 5d1af41, to bring its spares to 2% of the routed cells (runs/, A
+stepping spare share); the B stepping's respin was redone on it. From then on
+the RTL, the A flow's scripts and settings (``flow/``, ``tools/``,
+``signoff/bodkin_dec.toml``, the constraints) and the A testbench stay as they
+are, so that ``make route`` rebuilds the same A database, which the B
+stepping's metal-only change starts from. The B stepping's changes live in
+``eco/`` and in its own sign-off configuration. A change to the A sources
 after the freeze needs a reason from a report, a review or a failing test,
 given in its commit.
 

@@ -1147,7 +1147,7 @@ decodes the four low address bits of the ``ID`` read in two parts, each a
 product of two bits, where A's has one net for all four. The rule now takes
 the single net where one exists, and otherwise the product of the two halves,
 each found as a net or as the complement of its inverse. On A it still finds
-the single net, and B rebuilds byte for byte as run b3. Each change is proved
+the single net, as B's respin of run b4 shows. Each change is proved
 equal to the RTL with the patches up to it and refused against the RTL without
 it (``make lp-b-equiv``).
 

@@ -61,7 +61,7 @@ placement, sized from its own growth from placement to routing, and carries
 2,093 spare cells in 143 clusters and groups, 114 of them scan flops on its
 chains. They are 2.06% of the derivative's routed cell area (the
 specification, The compact derivative), with every point of the core within
-19.5 um of each type, so the derivative can take the B stepping's changes by
+19.75 um of each type, so the derivative can take the B stepping's changes by
 metal as A does. The map is regenerated with ``--def
 build/flow/compact/results/asap7/bodkin_dec/base/6_final.def --out
 doc/spare_map_compact.inc``.
@@ -76,7 +76,7 @@ placement, in A's outline and with A's growth from placement to routing, and
 carries 1,993 spare cells in 139 clusters and groups, 114 of them scan flops
 on its chains. They are 2.00% of the derivative's routed cell area (178.6 of
 8,921.0 um2, the specification, The low-power derivative), with every point of
-the core within 19.6 um of each type, so the derivative can take the B
+the core within 19.82 um of each type, so the derivative can take the B
 stepping's changes by metal as A does. The map is regenerated with ``--def
 build/flow/lp/results/asap7/bodkin_dec/base/6_final.def --out
 doc/spare_map_lp.inc``.
