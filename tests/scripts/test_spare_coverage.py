@@ -219,3 +219,17 @@ def test_every_level_call_holds_two_percent(tmp_path):
             write_def(high, grid(), logic_for(2.01, factor), routed=routed)
             code, output = run(high, *options)
             assert code == 0, f"{where} failed spares at {share_line(output)}"
+
+
+def test_reach_bound_decides_or_says_undecided():
+    # One spare at a corner of a 3 x 4 um box: the far corner lies exactly 5 um away. A limit
+    # over it passes with a bound between 5 and the limit, one under it finds a point beyond,
+    # and the limit itself can be neither shown nor broken, which must not pass.
+    sys.path.insert(0, str(SCRIPT.parent))
+    import numpy as np
+    import spare_coverage
+    centres = np.array([[0.0, 0.0]])
+    bound, point, distance, state = spare_coverage.proven_reach(centres, (0.0, 0.0, 3.0, 4.0), 1.0, 5.01)
+    assert state == "ok" and 4.99 <= distance <= 5.0 <= bound <= 5.01
+    assert spare_coverage.proven_reach(centres, (0.0, 0.0, 3.0, 4.0), 1.0, 4.9)[3] == "beyond"
+    assert spare_coverage.proven_reach(centres, (0.0, 0.0, 3.0, 4.0), 1.0, 5.0)[3] == "undecided"
