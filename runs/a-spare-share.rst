@@ -123,6 +123,13 @@ Sign-off with ``--record``, from 14:38:53 to 15:02:47 UTC on 8 threads::
     SIGNOFF PASS bodkin_dec: 28 passed; not applicable: frozen, antenna, rebuilt,
       levels, faults, record
 
+DRC draws with ``--seed`` 2 and 3 (``signoff run signoff/bodkin_dec.toml
+--only drc --seed N -j 2``) passed too, each on 107 of the 532 windows, in
+1,964 s and 2,007 s::
+
+    PASS  drc          3 of 3 items passed, 1964 s
+    PASS  drc          3 of 3 items passed, 2007 s
+
 Run b4
 ------
 
@@ -174,6 +181,9 @@ Setup at SS is +107.5 ps (b3 +76.2 ps) and hold at FF +10.6 ps, on the same
 paths as A's; the goals hold no cell added, removed, moved or resized, 109
 cycles a basis and a largest latency of 229 cycles.
 
+DRC draws with ``--seed`` 2 and 3 on B passed, in 1,811 s and 1,777 s on 2
+threads.
+
 The other levels
 ----------------
 
@@ -192,3 +202,7 @@ the settings that this change adds. Their checks, mended in the same change
 
 Their sign-offs were not run again; their layouts and sign-off inputs are
 those of release 1.6.
+
+Release 1.7 (commit 428680a) rebuilt runs a10 and b4 byte for byte from a
+fresh clone, with the four other levels, and signed all six off at
+``--release`` (runs/, Release 1.7).

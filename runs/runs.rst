@@ -682,13 +682,23 @@ run decided.
      - not run
      - as released
      - A stepping spare share
+   * - release 1.7, all six levels
+     - 428680a (release 1.7)
+     - one ``make -k -j2 signoff`` from a fresh clone, each level rebuilt to its released DEF digest (A a10, B b4), whole sign-off at --release, SIGNOFF PASS at all six levels in 2 h 6 min; build folder 39.8 GB, 25.5 GB resident at peak
+     - as their a10, b4 and release 1.6 rows
+     - 0
+     - as their a10, b4 and release 1.6 rows
+     - as released
+     - 0 (sampled windows), 0 router violations
+     - as released
+     - Release 1.7
 
 In the overflow column, "none short" means that every grid edge over the
 router's derated capacity still had free tracks. The clock tree trials are in
 Clock tree design, runs a5 to a7 in A-stepping sign-off, and runs hold1,
 a8, lat1 and a9 in A layout freeze, the ECO trials in B-stepping ECO trial,
 runs b1 and b2q in B stepping, runs b3 and b3f in B stepping identity, and
-the release runs in Release 1.0, Release 1.1, Release 1.2, Release 1.3, Release 1.4, Release 1.5 and Release 1.6, and runs a10 and b4 in A stepping spare share. The 1 GHz grade's baseline
+the release runs in Release 1.0, Release 1.1, Release 1.2, Release 1.3, Release 1.4, Release 1.5, Release 1.6 and Release 1.7, and runs a10 and b4 in A stepping spare share. The 1 GHz grade's baseline
 is in 1 GHz grade baseline and its runs g1 to g8 and grade in 1 GHz grade
 closure. The compact derivative's runs c0 to c7 are in Compact derivative
 floorplans, the low-power derivative's runs lp1 to lp5 and lp in
