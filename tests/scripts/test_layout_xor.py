@@ -45,14 +45,29 @@ source, target, stretch = sys.argv[1], sys.argv[2], float(sys.argv[3])
 layout = db.Layout()
 layout.read(source)
 top = layout.cell("bodkin_dec")
-shapes = top.shapes(layout.find_layer(30, 0))
-shape = next(s for s in shapes.each() if s.is_path())
+layer = layout.find_layer(30, 0)
+shapes = top.shapes(layer)
+metal = db.Region(top.begin_shapes_rec(layer))
+
+
+def stretched(path):
+    points = list(path.each_point())
+    end = points[-1]
+    step = db.DVector(0, stretch) if points[0].x == end.x else db.DVector(stretch, 0)
+    return db.DPath(points[:-1] + [end + step], path.width, path.bgn_ext, path.end_ext)
+
+
+# The first wire whose stretched end reaches past the metal already there, since a stretch into
+# a wire of the same net adds no drawn area
+def adds_metal(shape):
+    added = db.Region(stretched(shape.dpath).to_itype(layout.dbu).polygon()) - metal
+    return not added.is_empty()
+
+
+shape = next(s for s in shapes.each() if s.is_path() and adds_metal(s))
 path = shape.dpath
 box = path.bbox()
-points = list(path.each_point())
-end = points[-1]
-step = db.DVector(0, stretch) if points[0].x == end.x else db.DVector(stretch, 0)
-shape.dpath = db.DPath(points[:-1] + [end + step], path.width, path.bgn_ext, path.end_ext)
+shape.dpath = stretched(path)
 layout.write(target)
 print(json.dumps({"box": [box.left, box.bottom, box.right, box.top], "width": path.width}))
 """
