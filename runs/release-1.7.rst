@@ -172,7 +172,15 @@ A GB is 10^9 bytes. ``scripts/run_resources.py`` turned the samples
 CI
 --
 
-CI_RECORD
+CI (``.ci/run``) in a fresh clone with an empty home folder, after the run:
+
+- on commit 00d615d: 54 passed, 1 failed, in 655 s. The layout XOR test's
+  fixture stretched the first M3 wire of A's GDS, and on run a10's layout
+  that wire's stretch runs into another wire of its net and adds no drawn
+  metal, so the XOR rightly saw no change where the test expected one;
+- on commit 80df420, whose fixture takes the first wire whose stretch adds
+  metal: 55 passed, 0 failed, in 661 s. Later commits change only the README
+  and this record.
 
 What was not run
 ----------------
