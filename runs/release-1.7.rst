@@ -18,6 +18,10 @@ The run's commit is 428680a. Against release 1.6 it changes:
   port-register sides with no tolerance;
 - a row in ``signoff/pending`` for the specification's 300 ps clock latency.
 
+The commits after 428680a change documents, records and two tests (the spare
+reach bound's unit test and the layout XOR test's fixture), none of which
+``make signoff`` runs.
+
 The grade, the compact and the low-power derivatives and the low-power B
 stepping keep their layouts; the grade and the low-power derivative set the
 spare growth of 1.065 with which they were laid out.
