@@ -388,7 +388,7 @@ Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
 A patch-round is in flight from the acceptance of its beat 0 until the array
-has read its last column, ``L + C + 5`` cycles after beat 4 (``L + 3`` when the
+has read its last column, ``L + C + 2`` cycles after beat 4 (``L`` when the
 array runs no pass), with ``L`` and ``C`` as in the specification's Latency
 section. It uses the configuration and weight
 table that ``PATCH_CFG`` held when beat 0 was accepted.
