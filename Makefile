@@ -61,8 +61,11 @@ route: place
 	$(MAKE) flow-finish
 	$(MAKE) flow-gds
 
-# Checks of the routed layout that sign-off does not make
+# Checks of the routed layout that sign-off does not make. The latest clk flops at SS with the late
+# derate may not pass the figure that the pending row report_routed_clocks lists for the level's
+# miss of the specification's latency aim (Clock tree).
 ROUTED_DEF = $(FLOW_RESULTS)/6_final.def
+CLOCK_LATEST_PS = 342.1
 routed-checks:
 	python3 scripts/check_hook_nets.py $(FLOW_RESULTS)/6_final.v
 	python3 scripts/spare_coverage.py --def $(ROUTED_DEF) --min-share 2.0
@@ -70,7 +73,17 @@ routed-checks:
 	python3 scripts/check_m7_reserve.py --def $(ROUTED_DEF)
 	$(MAKE) flow-step-enable
 	$(MAKE) flow-clock-report
+	python3 scripts/check_clock_latency.py --report $(FLOW_WORK)/clock_tree_slow.rpt --latest-ps $(CLOCK_LATEST_PS)
 	$(MAKE) scan-check
+
+# The B stepping's clock tree, A's with the changes' metal, at each corner from the parasitics of
+# the last change, held to the figure listed for B
+B_CLOCK_LATEST_PS = 342.1
+.PHONY: b-routed-clocks
+b-routed-clocks:
+	cp -p $(ECO_OUT)/3_block_id.spef $(ECO_OUT)/6_final.spef
+	$(MAKE) flow-clock-report FLOW_RUN=b
+	python3 scripts/check_clock_latency.py --report $(ECO_WORK)/clock_tree_slow.rpt --latest-ps $(B_CLOCK_LATEST_PS)
 
 # The six levels in two chains, which make -j2 runs side by side. Each chain runs in order, since
 # B and the compact derivative read A's layout and synthesis, and the derivative's B stepping its
@@ -131,6 +144,7 @@ signoff-b:
 	$(call STAMP,layout rebuilt to its digest)
 	$(MAKE) eco-equiv
 	$(MAKE) b-checks
+	$(MAKE) b-routed-clocks
 	python3 scripts/check_slvt_share.py --def $(ECO_OUT)/6_final.def
 	$(MAKE) views views-check VIEWS_REV=b VIEWS_RESULTS=$(ECO_OUT)
 	$(MAKE) reset-sim-routed RESET_ROUTED_NETLIST=$(PROJECT_ROOT)/build/views/b/bodkin_dec.v \

@@ -75,9 +75,11 @@ compact-equiv:
 
 # Checks of the routed derivative that sign-off does not make: the hook nets, spares at 2.00% or
 # more of its own routed cells with the reach, the SLVT share, the reserved M7 tracks, the
-# step_enable reserve, the clock tree at each corner, and the scan chains
+# step_enable reserve, the clock tree at each corner with the latest clk flops held to the figure
+# that the pending row report_routed_clocks lists for the derivative, and the scan chains
 COMPACT_ROUTED_DEF = $(COMPACT_RESULTS)/6_final.def
 .PHONY: compact-routed-checks compact-paths
+COMPACT_CLOCK_LATEST_PS = 334.8
 compact-routed-checks:
 	python3 $(COMPACT_ROOT)/scripts/check_hook_nets.py $(COMPACT_RESULTS)/6_final.v
 	python3 $(COMPACT_ROOT)/scripts/spare_coverage.py --def $(COMPACT_ROUTED_DEF) --min-share 2.0
@@ -85,6 +87,8 @@ compact-routed-checks:
 	python3 $(COMPACT_ROOT)/scripts/check_m7_reserve.py --def $(COMPACT_ROUTED_DEF)
 	$(COMPACT_FLOW) flow-step-enable
 	$(COMPACT_FLOW) flow-clock-report
+	python3 $(COMPACT_ROOT)/scripts/check_clock_latency.py --report $(COMPACT_WORK)/clock_tree_slow.rpt \
+	  --latest-ps $(COMPACT_CLOCK_LATEST_PS)
 	$(COMPACT_FLOW) scan-check
 
 # Ten worst setup paths at SS and hold paths at FF of the routed derivative

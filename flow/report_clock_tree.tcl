@@ -23,6 +23,8 @@ proc register_clock_pin {pin} {
 }
 
 puts "Clock tree report"
+# The specification's aim for the clock latency at the flops (Clock tree)
+set ::clock_latency_aim_ps 300.0
 report_clock_latency -digits 1
 
 # Arrivals at flops, clock gates and macros, late and early, and the slew at the flops
@@ -33,6 +35,7 @@ foreach clock_name {clk reg_clk} {
   set worst_slew 0.0
   set worst_slew_pin ""
   set slow_edges 0
+  set over_aim 0
   foreach pin [get_pins -hierarchical */CLK] {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne $clock_name} {
@@ -42,7 +45,11 @@ foreach clock_name {clk reg_clk} {
     if {[regexp {^ICG} $master]} {
       lappend gates_late [get_property $pin arrival_max_rise]
     } elseif {[regexp {^(SDF|DFF|DHL|DLL)} $master]} {
-      lappend flops_late [get_property $pin arrival_max_rise]
+      set arrival [get_property $pin arrival_max_rise]
+      lappend flops_late $arrival
+      if {$arrival > $::clock_latency_aim_ps} {
+        incr over_aim
+      }
       lappend flops_early [get_property $pin arrival_min_rise]
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
       if {$slew > $worst_slew} {
@@ -55,6 +62,7 @@ foreach clock_name {clk reg_clk} {
     }
   }
   puts "$clock_name flops, late: [spread $flops_late]"
+  puts [format "%s flops, late over the %.0f ps aim: %d" $clock_name $::clock_latency_aim_ps $over_aim]
   puts [format "%s flops, slew: largest %.1f ps at %s, %d pins over 60 ps" $clock_name $worst_slew $worst_slew_pin $slow_edges]
   puts "$clock_name flops, early: [spread $flops_early]"
   puts "$clock_name clock gates, late: [spread $gates_late]"

@@ -113,10 +113,13 @@ grade-equiv:
 
 # Checks of the routed grade that sign-off does not make: the hook nets, spares at 2.00% or more
 # of the grade's own routed cells, the SLVT share, the reserved M7 tracks, the step_enable
-# reserve at 1.000 ns, the clock tree at each corner, the port registers' side of the mean, and
-# the scan chains
+# reserve at 1.000 ns, the clock tree at each corner with the latest clk flops and the count over
+# the aim held to the figures that the pending row report_routed_clocks lists for the grade, the
+# port registers' side of the mean, and the scan chains
 GRADE_ROUTED_DEF = $(GRADE_RESULTS)/6_final.def
 .PHONY: grade-routed-checks
+GRADE_CLOCK_LATEST_PS = 318.3
+GRADE_CLOCK_OVER_AIM = 200
 grade-routed-checks:
 	python3 $(GRADE_ROOT)/scripts/check_hook_nets.py $(GRADE_RESULTS)/6_final.v
 	python3 $(GRADE_ROOT)/scripts/spare_coverage.py --def $(GRADE_ROUTED_DEF) --min-share 2.0
@@ -124,6 +127,8 @@ grade-routed-checks:
 	python3 $(GRADE_ROOT)/scripts/check_m7_reserve.py --def $(GRADE_ROUTED_DEF)
 	$(GRADE_FLOW) flow-step-enable
 	$(GRADE_FLOW) flow-clock-report
+	python3 $(GRADE_ROOT)/scripts/check_clock_latency.py --report $(GRADE_WORK)/clock_tree_slow.rpt \
+	  --latest-ps $(GRADE_CLOCK_LATEST_PS) --over-aim $(GRADE_CLOCK_OVER_AIM)
 	$(MAKE) --no-print-directory -f $(GRADE_ROOT)/Makefile grade-port-clocks GRADE_RUN=$(GRADE_RUN)
 	$(GRADE_FLOW) scan-check
 

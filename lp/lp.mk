@@ -121,10 +121,12 @@ lp-equiv:
 
 # Checks of the routed derivative that sign-off does not make: the hook nets, spares at 2.00% or
 # more of its own routed cells with the reach, the SLVT share, the reserved M7 tracks, the
-# step_enable reserve, the clock tree with each macro clock pin's lead at each corner, and the
-# scan chains
+# step_enable reserve, the clock tree with each macro clock pin's lead at each corner and the latest
+# clk flops held to the figure that the pending row report_routed_clocks lists for the derivative,
+# and the scan chains
 LP_ROUTED_DEF = $(LP_RESULTS)/6_final.def
 .PHONY: lp-routed-checks lp-paths
+LP_CLOCK_LATEST_PS = 342.1
 lp-routed-checks:
 	python3 $(LP_ROOT)/scripts/check_hook_nets.py $(LP_RESULTS)/6_final.v
 	python3 $(LP_ROOT)/scripts/spare_coverage.py --def $(LP_ROUTED_DEF) --min-share 2.0
@@ -132,6 +134,8 @@ lp-routed-checks:
 	python3 $(LP_ROOT)/scripts/check_m7_reserve.py --def $(LP_ROUTED_DEF)
 	$(LP_FLOW) flow-step-enable
 	$(LP_FLOW) flow-clock-report
+	python3 $(LP_ROOT)/scripts/check_clock_latency.py --report $(LP_WORK)/clock_tree_slow.rpt \
+	  --latest-ps $(LP_CLOCK_LATEST_PS)
 	$(LP_FLOW) scan-check
 
 # Ten worst setup paths at SS and hold paths at FF of the routed derivative

@@ -65,13 +65,17 @@ lp-b-equiv:
 	$(MAKE) --no-print-directory -f $(LP_B_ROOT)/tools/eco_equiv.mk eco-equiv $(LP_B_EQUIV_ARGS)
 
 # Checks of the routed level that sign-off does not make: the SLVT share, the clock tree with each
-# macro clock pin's lead, and the spare rule measured on the derivative's layout that carries the
+# macro clock pin's lead and the latest clk flops held to the figure that the pending row
+# report_routed_clocks lists for the level, and the spare rule measured on the derivative's layout that carries the
 # spares. The spares that the changes leave free are then reported against no bar, since the rule
 # is the derivative's.
+LP_B_CLOCK_LATEST_PS = 342.1
 lp-b-routed-checks:
 	python3 $(LP_B_ROOT)/scripts/check_slvt_share.py --def $(LP_B_RESULTS)/6_final.def
 	cp -p $(LP_B_RESULTS)/3_block_id.spef $(LP_B_RESULTS)/6_final.spef
 	$(LP_FLOW) flow-clock-report FLOW_RUN=lp-b
+	python3 $(LP_B_ROOT)/scripts/check_clock_latency.py --report $(LP_B_WORK)/clock_tree_slow.rpt \
+	  --latest-ps $(LP_B_CLOCK_LATEST_PS)
 	python3 $(LP_B_ROOT)/scripts/spare_coverage.py --def $(LP_ROUTED_DEF) --min-share 2.0
 	python3 $(LP_B_ROOT)/scripts/spare_coverage.py --def $(LP_B_RESULTS)/6_final.def --taken $(LP_B_WORK)/found.txt \
 	  --min-share 0 --max-distance 100
