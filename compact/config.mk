@@ -22,6 +22,7 @@ export SPARE_ROUTED_GROWTH = 1.105
 # registers' window of 5% of the period (55.6 ps).
 export SCAN_END_WINDOW_PS = 20
 
-# Size up the clock gates whose flops come out late, as in the 1 GHz grade. Run c5's latest flops
-# arrived at 355.3 ps at SS (A 342.1 ps), behind the array's gates; run c6 brought them to 334.8 ps.
+# Size up the clock gates whose flops come out late, as the A stepping and the 1 GHz grade do.
+# Run c5's latest flops arrived at 355.3 ps at SS, behind the array's gates; run c6 brought them to
+# 334.8 ps.
 export CTS_SIZE_LATE_GATES = 1

@@ -80,6 +80,10 @@ CTS_MAX_SINK_SLEW ?= 50
 export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_sink_slew $(CTS_MAX_SINK_SLEW) -useful_skew 0 \
   -buf_list {$(CTS_BUFFERS)} $(CTS_EXTRA)
 export SKIP_CTS_REPAIR_TIMING = 1
+# Size up each clock gate whose flops come out later than flow/gate_clocks.tcl aims, so that the
+# gated branches of the elimination rows do not set the latest clk flops (1 sizes them, 0 leaves
+# them as the tree builder gives them)
+export CTS_SIZE_LATE_GATES = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export BODKIN_SDC = $(FLOW_SDC)

@@ -4,7 +4,7 @@
 # sized up first where a level asks for it
 set flow_dir [file dirname [info script]]
 source $flow_dir/size_gated_clocks.tcl
-if {[info exists ::env(CTS_SIZE_LATE_GATES)]} {
+if {[info exists ::env(CTS_SIZE_LATE_GATES)] && $::env(CTS_SIZE_LATE_GATES) == 1} {
   source $flow_dir/gate_clocks.tcl
 }
 source $flow_dir/hang_macro_clocks.tcl

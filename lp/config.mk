@@ -10,3 +10,6 @@ include $(LP_CONFIG_DIR)/outline.mk
 # Spares sized for a growth of 1.065 from placement to routing, at which run lp was laid out; it
 # grew by 1.062 and held 2% or more
 export SPARE_ROUTED_GROWTH = 1.065
+
+# The clock gates as the tree builder gives them, with which run lp was laid out
+export CTS_SIZE_LATE_GATES = 0
