@@ -65,20 +65,26 @@ route: place
 # derate may not pass the figure that the pending row report_routed_clocks lists for the level's
 # miss of the specification's latency aim (Clock tree).
 ROUTED_DEF = $(FLOW_RESULTS)/6_final.def
-CLOCK_LATEST_PS = 342.1
+CLOCK_LATEST_PS = 319.6
 routed-checks:
 	python3 scripts/check_hook_nets.py $(FLOW_RESULTS)/6_final.v
 	python3 scripts/spare_coverage.py --def $(ROUTED_DEF) --min-share 2.0
 	python3 scripts/check_slvt_share.py --def $(ROUTED_DEF)
 	python3 scripts/check_m7_reserve.py --def $(ROUTED_DEF)
 	$(MAKE) flow-step-enable
-	$(MAKE) flow-clock-report
-	python3 scripts/check_clock_latency.py --report $(FLOW_WORK)/clock_tree_slow.rpt --latest-ps $(CLOCK_LATEST_PS)
+	$(MAKE) routed-clocks
 	$(MAKE) scan-check
 
-# The B stepping's clock tree, A's with the changes' metal, at each corner from the parasitics of
-# the last change, held to the figure listed for B
-B_CLOCK_LATEST_PS = 342.1
+# The clock tree at each corner, and the latest clk flops against the listed figure
+.PHONY: routed-clocks
+routed-clocks:
+	$(MAKE) flow-clock-report
+	python3 scripts/check_clock_latency.py --report $(FLOW_WORK)/clock_tree_slow.rpt --latest-ps $(CLOCK_LATEST_PS)
+
+# The B stepping's clock tree, A's with the changes' metal, at each corner from the parasitics that
+# B's checks extract after the last change, held to the figure listed for B. That extraction gives
+# A's own layout about 11 ps less than the flow's parasitics do.
+B_CLOCK_LATEST_PS = 308.8
 .PHONY: b-routed-clocks
 b-routed-clocks:
 	cp -p $(ECO_OUT)/3_block_id.spef $(ECO_OUT)/6_final.spef

@@ -69,7 +69,7 @@ lp-b-equiv:
 # report_routed_clocks lists for the level, and the spare rule measured on the derivative's layout that carries the
 # spares. The spares that the changes leave free are then reported against no bar, since the rule
 # is the derivative's.
-LP_B_CLOCK_LATEST_PS = 342.1
+LP_B_CLOCK_LATEST_PS = 333.0
 lp-b-routed-checks:
 	python3 $(LP_B_ROOT)/scripts/check_slvt_share.py --def $(LP_B_RESULTS)/6_final.def
 	cp -p $(LP_B_RESULTS)/3_block_id.spef $(LP_B_RESULTS)/6_final.spef

@@ -1,19 +1,19 @@
 name,figure,value
 bodkin_dec,bench_cycles_per_basis,109
 bodkin_dec,bench_latency_cycles,207
-bodkin_dec,cell_area_um2,9165.51
+bodkin_dec,cell_area_um2,9191.06
 bodkin_dec,core_area_um2,48614.6
 bodkin_dec,die_area_um2,50577.4
 bodkin_dec,excepted_endpoints,348
 bodkin_dec,exceptions,26
-bodkin_dec,hold_slack_ns,0.010591
+bodkin_dec,hold_slack_ns,0.013408
 bodkin_dec,max_delays_ns,1.111
 bodkin_dec,period_ns,1.111
-bodkin_dec,power_mw,105.255
-bodkin_dec,setup_slack_ns,0.107342
+bodkin_dec,power_mw,105.249
+bodkin_dec,setup_slack_ns,0.094945
 bodkin_dec,synth_cells,51540
 bodkin_dec,timed_endpoints,52568
-bodkin_dec,wire_length_um,733813
+bodkin_dec,wire_length_um,733686
 bodkin_dec-1ghz,bench_cycles_per_basis,109
 bodkin_dec-1ghz,bench_latency_cycles,207
 bodkin_dec-1ghz,cell_area_um2,9048.93
@@ -31,19 +31,19 @@ bodkin_dec-1ghz,timed_endpoints,52568
 bodkin_dec-1ghz,wire_length_um,731196
 bodkin_dec-b,bench_cycles_per_basis,109
 bodkin_dec-b,bench_latency_cycles,190
-bodkin_dec-b,cell_area_um2,9165.51
+bodkin_dec-b,cell_area_um2,9191.06
 bodkin_dec-b,core_area_um2,48614.6
 bodkin_dec-b,die_area_um2,50577.4
 bodkin_dec-b,excepted_endpoints,348
 bodkin_dec-b,exceptions,26
-bodkin_dec-b,hold_slack_ns,0.010591
+bodkin_dec-b,hold_slack_ns,0.013408
 bodkin_dec-b,max_delays_ns,1.111
 bodkin_dec-b,period_ns,1.111
-bodkin_dec-b,power_mw,105.245
-bodkin_dec-b,setup_slack_ns,0.107541
+bodkin_dec-b,power_mw,105.239
+bodkin_dec-b,setup_slack_ns,0.095038
 bodkin_dec-b,synth_cells,49240
 bodkin_dec-b,timed_endpoints,52570
-bodkin_dec-b,wire_length_um,734570
+bodkin_dec-b,wire_length_um,734424
 bodkin_dec-compact,bench_cycles_per_basis,109
 bodkin_dec-compact,bench_latency_cycles,207
 bodkin_dec-compact,cell_area_um2,9137.42

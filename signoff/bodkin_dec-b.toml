@@ -23,7 +23,7 @@ except = [
   "u_assemble.flagged_release", "u_assemble.flagged_fallback_delivered", "u_assemble.fallback_used",
   "u_regs.fallback_flagged_clear_source", "u_regs.fallback_flagged_clear", "u_regs.fallback_flagged_hold",
   "u_regs.fallback_flagged_next",
-  "u_regs.status_reserved_bit", "spare_22_11_SDFHx1_scan_qn", "_001218_", "_011447_",
+  "u_regs.status_reserved_bit", "spare_22_11_SDFHx1_scan_qn", "_001218_", "_011447_", "_011451_",
   "_051740_", "net5623", "spare_10_tie", "spare_19_tie", "spare_22_tie", "spare_115_tie",
   "u_regs.block_id_address_low", "u_regs.block_id_address", "u_regs.block_id_load",
   "u_regs.block_id_rdata_next_8", "_019059_", "_019361_", "_019748_", "_019755_",
