@@ -24,8 +24,8 @@ and M5.
 
 The builder balances the branches behind the 132 clock gates against the
 free branches, so each gate's clock pin sits ahead of the flops by the delay
-of the gate and its own branch (140 to 245 ps at SS in run a10, against 253 to
-346 ps at the flops).
+of the gate and its own branch (140 to 245 ps at SS in run a11, against 250 to
+320 ps at the flops).
 
 The macros' clock pins are taken off the clock nets before the tree is built.
 Left on, they get a tree of their own that the builder balances coarsely
@@ -53,8 +53,8 @@ Scan chains
 
 Every flop is a mux-scan flop (``SDFHx1``, whose only output is ``QN``, so
 each flop inverts the chain). The scan flops, spare flops included (11,876 in
-run a10), sit on 16 chains, one clock domain to a chain. Chains 0 to 14 hold
-the ``clk`` flops, 785 or 786 each in run a10, and chain 15 holds the 88
+run a11), sit on 16 chains, one clock domain to a chain. Chains 0 to 14 hold
+the ``clk`` flops, 785 or 786 each in run a11, and chain 15 holds the 88
 ``reg_clk`` flops.
 Shift runs at 100 MHz in mode ``scan_shift``, with ``scan_en`` high.
 
@@ -88,10 +88,10 @@ Results
 -------
 
 The figures are from ``make flow-clock-report`` on the routed database of
-run a10, the A layout, one corner at a time with the flow's parasitics
+run a11, the A layout, one corner at a time with the flow's parasitics
 and the SDC's 5% derates. Sign-off's own figures for the same layout are a
-mean latency of 264.4 ps, 83.4 ps of skew, 31.0 ps of port-register skew and
-40.8 ps of clock slew at TT (runs/, A stepping spare share).
+mean latency of 259.2 ps, 62.0 ps of skew, 26.5 ps of port-register skew and
+39.9 ps of clock slew at TT (runs/, A stepping clock latency).
 
 .. list-table::
    :header-rows: 1
@@ -102,35 +102,35 @@ mean latency of 264.4 ps, 83.4 ps of skew, 31.0 ps of port-register skew and
      - FF
    * - ``clk`` latency at the flops
      - under 300 ps
-     - 253 to 346 ps, mean 290 (not met)
-     - 154 to 219 ps, mean 179
+     - 250 to 320 ps, mean 283 (not met)
+     - 153 to 208 ps, mean 175
    * - ``clk`` skew at the flops
      - 
-     - 93 ps
-     - 66 ps
+     - 69 ps
+     - 55 ps
    * - Skew among registers on port paths
      - 30 ps, or 5% of the period (sign-off's measure)
-     - 31.0 ps (sign-off); 66 ps late spread in this report
-     - 40 ps late spread
+     - 26.5 ps (sign-off); 45 ps late spread in this report
+     - 33 ps late spread
    * - ``reg_clk`` latency and skew
      - 
-     - 71 to 74 ps, 4 ps
+     - 70 to 74 ps, 4 ps
      - 41 to 46 ps, 5 ps
    * - Macro clock lead over their registers
      - about 50 ps
-     - 43 to 76 ps
+     - 44 to 78 ps
      - 
    * - Latest capture after launch on a scan link
      - 
-     - 27.6 ps
-     - 15.3 ps
+     - 12.8 ps
+     - 9.1 ps
    * - Clock slew at the flops
      - 60 ps at TT
-     - 49 ps (42 ps at TT)
+     - 48 ps (41 ps at TT)
      - 
    * - Hold buffers
      - 
-     - 4,266
+     - 4,451
      - 
 
 The buffers behind the 132 clock gates are sized up to BUFx12f after the tree
@@ -138,28 +138,36 @@ is built (``flow/size_gated_clocks.tcl``). The tree builder gives each gated
 branch BUFx4 buffers that take about 60 ps a stage, and before the change the
 flops behind the elimination rows' gates came out at up to 363 ps (run a8).
 
+Each clock gate whose flops the tree step estimates later than 280 ps at SS is
+then sized up to ICGx3, and to ICGx5 where that is not enough
+(``flow/gate_clocks.tcl``, set by ``CTS_SIZE_LATE_GATES``). An ICGx1 drives the
+first buffer of its branch with a slow edge, so without the step the gated
+flops of the elimination rows set the latest arrival. Run a11 sizes 34 gates,
+21 of them to ICGx5, and its latest flops come out at 319.6 ps.
+
 The latency target is met by the mean and missed by the latest flops at SS
-with the late derate, at up to 346 ps, behind the clock gates of the
-elimination rows (``signoff/pending`` lists it). The gates sit on the tree's leaves, so each gated branch
+with the late derate, at up to 320 ps, behind the clock gates of the
+elimination rows (``signoff/pending`` lists it, and ``make routed-checks``
+fails when the latest flop passes the listed figure). The gates sit on the tree's leaves, so each gated branch
 adds the gate and its own buffers to the path of a free leaf, and the builder
 then balances the free branches to the gated ones. Bringing every flop under
 300 ps would need the gates moved towards the root, one gate for a group of
 rows, which the frozen RTL does not allow. It stands because the latency
 reaches the top level only through the port budgets, which count from the
-mean arrival, and because the spread that matters for hold (skew 93 ps at
-SS, 66 ps at FF) is mended by repair with hold slack of +10.6 ps at FF
+mean arrival, and because the spread that matters for hold (skew 69 ps at
+SS, 55 ps at FF) is mended by repair with hold slack of +13.4 ps at FF
 left.
 
 The macro taps are chosen from the placement's estimates and corrected over
 three rounds, but routing and repair move the registers' arrivals after that.
 The register files come out with less than the planned 50 ps lead:
-``u_ingest.u_syndrome_z`` leads by 43 ps and ``u_ingest.u_syndrome_x`` by
-45 ps, the four others by 52 to 57 ps. The lead serves hold at the macro's
+``u_ingest.u_syndrome_z`` leads by 44 ps and ``u_ingest.u_syndrome_x`` by
+46 ps, the four others by 52 to 64 ps. The lead serves hold at the macro's
 data inputs, and the hold buffers that repair adds there make up the
-difference; sign-off's worst hold in the whole design is +10.6 ps at FF, so
+difference; sign-off's worst hold in the whole design is +13.4 ps at FF, so
 the shorter lead costs hold buffers and no margin.
 
-Repair added 4,266 hold buffers in all (2,677 in the tree stage and 1,589
+Repair added 4,451 hold buffers in all (2,066 in the tree stage and 2,385
 after global routing), against 3,797 in run a9, 4,053 in run a7 and 10,216
 with the stock tree in run full1. Hold repair keeps 100 ps of setup slack
 where it can (runs/, A layout freeze).
@@ -167,60 +175,57 @@ where it can (runs/, A layout freeze).
 Compact derivative
 ------------------
 
-The compact derivative builds its trees with A's settings and steps and two
-more, both set in ``compact/config.mk``:
+The compact derivative builds its trees with A's settings and steps, the late
+gates' sizing included (without it, run c5's latest flops came out at
+355.3 ps at SS and the skew at 114.6 ps). One more is set in
+``compact/config.mk``: each chain of ``clk`` starts and ends on a clock leaf
+whose flops arrive within 20 ps of the mean (``SCAN_END_WINDOW_PS``). The end
+registers drive or take the scan ports, which sign-off holds within 5% of the
+period of the mean. Run c4 ended chain 7 on an array leaf 60.1 ps after the
+mean and failed that check.
 
-- Each clock gate whose flops come out later than 280 ps at SS, as the tree
-  step estimates them, is sized up to ICGx3, and to ICGx5 where that is not
-  enough (``flow/gate_clocks.tcl``, the step of the 1 GHz grade). With A's
-  steps alone (run c5) the latest flops came out at 355.3 ps at SS, 13 ps
-  later than in A, behind the array's gates, and the skew was 114.6 ps.
-- Each chain of ``clk`` starts and ends on a clock leaf whose flops arrive
-  within 20 ps of the mean (``SCAN_END_WINDOW_PS``). The end registers drive
-  or take the scan ports, which sign-off holds within 5% of the period of the
-  mean. Run c4 ended chain 7 on an array leaf 60.1 ps after the mean and failed
-  that check.
-
-Its tree in run c6, from ``make flow-clock-report``, beside run a10's:
+Its tree in run c6, from ``make flow-clock-report``, beside run a11's:
 
 .. list-table::
    :header-rows: 1
 
    * - Item at SS
-     - A stepping (a10)
+     - A stepping (a11)
      - Compact derivative (c6)
    * - ``clk`` latency at the flops
-     - 253 to 346 ps, mean 290
+     - 250 to 320 ps, mean 283
      - 243 to 335 ps, mean 274
    * - ``clk`` skew at the flops, SS and FF
-     - 93 ps and 66 ps
+     - 69 ps and 55 ps
      - 92 ps and 75 ps
    * - Late spread of the registers on port paths
-     - 66 ps
+     - 45 ps
      - 45 ps
    * - Macro clock lead over their registers
-     - 43 to 76 ps
+     - 44 to 78 ps
      - 42 to 78 ps
    * - Latest capture after launch on a scan link
-     - 27.6 ps
+     - 12.8 ps
      - 23.3 ps
    * - Clock slew at the flops, TT
-     - 42 ps
+     - 41 ps
      - 37 ps
    * - Hold buffers
-     - 4,266
+     - 4,451
      - 3,490
 
 The clock enters in the south window, as in A, and the smaller core shortens
-the trunk, so the free leaves come out earlier (243 ps against 253 ps), while
-the gated branches behind the array's rows keep their length. The latest flops
-still miss the 300 ps aim, as in A.
+the trunk, so the free leaves come out earlier (243 ps against 250 ps), while
+the gated branches behind the array's rows come out longer than A's. The
+latest flops still miss the 300 ps aim, as in A.
 
 Low-power derivative
 --------------------
 
 The low-power derivative builds its trees with A's settings and steps, except
-for the macro clocks, whose gates sit between the tree and the macro pins.
+for the late gates' sizing, which it leaves out (``CTS_SIZE_LATE_GATES = 0``
+in ``lp/config.mk``), and for the macro clocks, whose gates sit between the
+tree and the macro pins.
 Before the tree is built, the clock step takes the 24 macro gates off the
 clock nets, as A takes its bare macro pins, and stops if it finds fewer than
 24 macro clock pins, bare or behind a gate. After the tree, each macro gets a
@@ -242,44 +247,44 @@ it at FF, where the wires' delay does not shrink as the cells' does (run lp3,
 to 88 ps through the upper nets (runs lp2 and lp4). runs/, low-power
 derivative layout runs, gives each.
 
-Its tree in run lp, from ``make lp-routed-checks``, beside run a10's:
+Its tree in run lp, from ``make lp-routed-checks``, beside run a11's:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - A stepping (a10)
+     - A stepping (a11)
      - Low-power derivative (lp)
    * - ``clk`` latency at the flops, SS
-     - 253 to 346 ps, mean 290
+     - 250 to 320 ps, mean 283
      - 282 to 342 ps, mean 302
    * - ``clk`` skew at the flops, SS and FF
-     - 93 ps and 66 ps
+     - 69 ps and 55 ps
      - 60 ps and 44 ps
    * - Late spread of the registers on port paths, SS
-     - 66 ps
+     - 45 ps
      - 37 ps
    * - Macro clock lead over their registers, SS
-     - 43 to 76 ps
+     - 44 to 78 ps
      - 70 to 141 ps
    * - Macro clock lead over their registers, FF
      - not reported
      - 37 to 93 ps
    * - Latest capture after launch on a scan link, SS
-     - 27.6 ps
+     - 12.8 ps
      - 30.2 ps
    * - Clock slew at the flops, TT
-     - 42 ps
+     - 41 ps
      - 39 ps
    * - Hold buffers
-     - 4,266
+     - 4,451
      - 3,467
 
 Aimed at FF, the leads come out larger at SS, where the buffer and the gate
 are slower. The macro inputs' setup at SS pays for it and still meets (the
 specification, The low-power derivative). ``make flow-hold-report`` lists the
 hold buffers by launch and capture group: 141 of them stand at macro inputs
-(A 434), and the rest pad short register-to-register paths whose skew is a few
+(A 406), and the rest pad short register-to-register paths whose skew is a few
 picoseconds, in groups that move between runs with the tree's leaf grouping.
 The latest flops still miss the 300 ps aim, as in A.
 
@@ -315,6 +320,12 @@ has a test in ``tests/scripts`` that shows it failing on a bad input.
      - ``scripts/scan_shift_sim.py``
      - every chain shifts a random pattern intact
      - 16 chains, 33 checks passed
+   * - ``clk`` latency
+     - ``flow/report_clock_tree.tcl``, ``scripts/check_clock_latency.py``
+     - the latest ``clk`` flop at SS, and for the 1 GHz grade the count of
+       flops over 300 ps, are within the figures that ``signoff/pending``
+       lists for the level's miss of the latency aim
+     - not run; 319.6 ps against 319.6 ps on run a11
 
 The ``step_enable`` report reads the flow's own parasitics and the stock
 libraries. On the earlier layout of run full1 its slacks were 6 to 19 ps below

@@ -181,8 +181,8 @@ as it then stood.
        worst +450 ps at SS (Clock tree and scan, Checks after routing). Its
        tests see it fail on an endpoint at 80 ps, and the layout of run full1
        timed at a 711 ps period fails it at 19 endpoints. On the A layout of
-       run a10 it is +551.1 ps over 46 endpoints, and on the B stepping of
-       run b4, through the spare gate of the stop term, +520.5 ps
+       run a11 it is +553.0 ps over 46 endpoints, and on the B stepping of
+       run b5, through the spare gate of the stop term, +516.4 ps
        (``make routed-checks`` and ``make b-checks``)
 
 Changes after the first model runs
@@ -495,7 +495,7 @@ with severity none record what was read and found sound.
      - Power is judged over 62 to 90 us, inside the traffic, with goals of
        70 mW for the block and 58 mW for the macros; A is measured over the
        same window.
-     - A over the window: 106.21 mW on run a9 and 106.31 mW on run a10, the bench log placing the window inside
+     - A over the window: 106.21 mW on run a9 and 106.30 mW on run a11, the bench log placing the window inside
        58.4 to 93.2 us (runs/, low-power derivative power baseline);
        sign-off of run lp (49.60 mW for the block and 43.48 mW for the macros over the window, SIGNOFF PASS)
    * - P1
@@ -643,7 +643,7 @@ power window and the identity values. The plan was changed for M1 to M3.
      - Each released layout has the digest of its routed DEF committed, and
        ``make signoff`` fails before a respin's changes when its rebuilt base
        differs, and after them when the respin's DEF differs from its own.
-     - ``runs/released_layouts.sha256`` (a10, b4, grade, c6, lp, lpb1);
+     - ``runs/released_layouts.sha256`` (a11, b5, grade, c6, lp, lpb1);
        ``make signoff-lp-b`` on the derivative rebuilt with a hold margin of
        16 ps stops at the digest check before ``lp-b-route`` (runs/, B
        stepping of the low-power derivative)
@@ -656,7 +656,7 @@ power window and the identity values. The plan was changed for M1 to M3.
      - CI runs the search step on A's routed layout against the committed list
        of B's released run and on the derivative's placed database, and the level's
        early sign-off on that database with the changes applied.
-     - CI steps ``b_search`` (equal to ``eco/b4_found.txt``, run b4's list),
+     - CI steps ``b_search`` (equal to ``eco/b5_found.txt``, run b5's list),
        ``b_search_fault`` (a changed reset-copy rule is caught),
        ``lp_b_search`` and ``lp_b_early``; B's DEFs rebuilt byte for byte
        with the changed scripts

@@ -51,14 +51,15 @@ failing test, given in its commit.
 
 The A layout was frozen with run a9 and laid out once more, as run a10 at
 commit 5d1af41, to bring its spares to 2% of the routed cells (runs/, A
-stepping spare share); the B stepping's respin was redone on it. From then on
-the RTL, the A flow's scripts and settings (``flow/``, ``tools/``,
-``signoff/bodkin_dec.toml``, the constraints) and the A testbench stay as they
-are, so that ``make route`` rebuilds the same A database, which the B
-stepping's metal-only change starts from. The B stepping's changes live in
-``eco/`` and in its own sign-off configuration. A change to the A sources
-after the freeze needs a reason from a report, a review or a failing test,
-given in its commit.
+stepping spare share), and again as run a11 at commit bb53532, to size up its
+late clock gates (runs/, A stepping clock latency); the B stepping's respin
+was redone on each. From then on the RTL, the A flow's scripts and settings
+(``flow/``, ``tools/``, ``signoff/bodkin_dec.toml``, the constraints) and the
+A testbench stay as they are, so that ``make route`` rebuilds the same A
+database, which the B stepping's metal-only change starts from. The B
+stepping's changes live in ``eco/`` and in its own sign-off configuration. A
+change to the A sources after the freeze needs a reason from a report, a
+review or a failing test, given in its commit.
 
 Each floorplan run copies the netlist into its folder (``netlist.v``) and
 remakes the outline when that copy is newer, so a synthesis that lands during
@@ -269,7 +270,7 @@ another cluster is removed, the clusters that cover fewest points first.
 The spares take at least 2% of the routed layout's standard-cell area, not
 counting spares, taps and fill; the tie cells of clusters and groups count as
 spares. The clock tree, repair and hold buffers come after placement and add
-about 7% (6.9% in run a10), so the A stepping's script aims at 2% of 1.08
+about 7% (7.2% in run a11), so the A stepping's script aims at 2% of 1.08
 times the cell area after global placement (``SPARE_ROUTED_GROWTH``), and
 rounds to whole groups. Coverage needs less area than that. Groups of extra
 gates make up the rest where the B stepping's changes land: at the cells on
@@ -298,10 +299,10 @@ than 0.5 nm, which fails as undecided. Each uncovered area is then listed with
 its bounds, the macros that it lies in, its worst point and that point's
 distance from the nearest row, in die coordinates.
 
-Run a10 places 114 clusters (38 on the grid, 20 moved off macros, 56 for
+Run a11 places 114 clusters (38 on the grid, 20 moved off macros, 56 for
 coverage, 12 pruned) and 27 groups of extra gates (9 each at the elimination
 array, the output stage and the ``STATUS`` flops), 181.7 um2 in all. That is
-2.16% of the 8,405.2 um2 of cells at placement and 2.02% of the 8,983.8 um2 of
+2.16% of the 8,405.2 um2 of cells at placement and 2.02% of the 9,009.3 um2 of
 routed cells. The bounds on the routed layout are:
 
 .. list-table::

@@ -5,9 +5,9 @@ BODKIN-DEC integration
 184.410 um, flat in ASAP7. Its signal pins lie on the west, east and south
 edges on M4 and M5, its supply is the M8 and M9 mesh, and one M7 track in
 every three is left free over the whole block for the top level's
-imaging-data spine. The figures here come from the views of run a10, the A
-layout of commit 5d1af41, which passed sign-off (runs/, A stepping spare
-share).
+imaging-data spine. The figures here come from the views of run a11, the A
+layout of commit bb53532, which passed sign-off (runs/, A stepping clock
+latency).
 
 Views
 -----
@@ -37,7 +37,7 @@ folder lists each file with its SHA-256 sum.
      - The logical netlist, without fill, decap and tap cells and without
        supply connections, for simulation, timing and equivalence.
    * - ``bodkin_dec_physical.v``
-     - The physical netlist, with every instance (189,615, of which 126,679
+     - The physical netlist, with every instance (189,320, of which 126,470
        are fill, decap and tap cells) and its ``VDD`` and ``VSS``
        connections, for LVS of the chip.
    * - ``bodkin_dec_ss.spef``, ``_tt.spef``, ``_ff.spef``
@@ -136,7 +136,7 @@ without a warning, or does not match the layout. It takes under a minute.
        its own net.
    * - Parasitics
      - Each corner's file is read against the logical netlist. Every net with
-       a load must be annotated. The 1,863 drivers that stay unannotated are
+       a load must be annotated. The 1,917 drivers that stay unannotated are
        the unused outputs of spare cells and adders.
    * - Constraints
      - Each mode's file is read alone on the routed database. Both clocks
@@ -147,7 +147,7 @@ without a warning, or does not match the layout. It takes under a minute.
        ``bodkin_dec``, whose extent equals the die, and equal the final
        layout's stream byte for byte.
 
-On run a10's views, and on the B stepping's of run b4, all 42 checks pass. ``make views-check-faults`` runs
+On run a11's views, and on the B stepping's of run b5, all 42 checks pass. ``make views-check-faults`` runs
 ``views-check`` on six faulty copies (a timing model cut in half, no stream,
 an obstruction on a reserved M7 track, the slow model delivered as the fast
 one, a net missing from the parasitics, and a cell that the design lacks in
@@ -210,9 +210,9 @@ Clocks and resets
 Both clocks enter on the south edge and reach their sinks through the
 block's own trees. The insertion below runs from the clock pin to the
 earliest and the latest sink, at zero input transition, with the block's
-on-chip variation derates. It is the models' clock tree path of run a10. The
+on-chip variation derates. It is the models' clock tree path of run a11. The
 mean arrival at the registers, which the port budgets count from, is that of
-sign-off of run a10.
+sign-off of run a11.
 
 .. list-table::
    :header-rows: 1
@@ -225,15 +225,15 @@ sign-off of run a10.
      - Mean arrival SS, TT, FF (ps)
    * - ``clk``
      - 1,111 ps (900 MHz)
-     - 180.1 to 318.5
-     - 138.2 to 244.2
-     - 112.2 to 204.0
-     - 264, 200, 164
+     - 178.9 to 293.5
+     - 137.2 to 228.4
+     - 114.1 to 192.9
+     - 259, 197, 162
    * - ``reg_clk``
      - 10 ns (100 MHz), asynchronous to ``clk``
-     - 53.4 to 59.9
-     - 40.4 to 46.0
-     - 32.4 to 38.4
+     - 53.1 to 59.5
+     - 40.4 to 45.7
+     - 32.4 to 38.3
      - 66, 49, 40
 
 The port budgets count from the mean arrival. They are 445 ps for the ``rd_``
@@ -269,13 +269,13 @@ the fast arcs:
      - TT (ps)
      - FF (ps)
    * - Early
-     - 461.4
-     - 326.4
-     - 250.6
+     - 484.1
+     - 351.3
+     - 270.3
    * - Late
-     - 526.8
-     - 379.5
-     - 295.0
+     - 540.7
+     - 378.7
+     - 294.9
 
 The models are written from the functional constraints with the tree built
 and ``scan_en`` free, as the layout is timed, so the scan ports keep their
@@ -291,7 +291,7 @@ chip with the models:
   1,111 ps without a hold check, and checks of ``scan_en`` against
   ``reg_clk``, which the functional mode does not time. Constrain these pins
   at the top level as the block's constraints do.
-- The area in the models is the cell area (23,085.8 um2). The outline is in
+- The area in the models is the cell area (23,111.3 um2). The outline is in
   the abstract.
 
 Parasitics and constraints
@@ -300,7 +300,7 @@ Parasitics and constraints
 The flow extracts with one set of rules for every corner on this kit, so the
 three parasitics files hold the same resistance and capacitance. Each is
 extracted in its own corner's session and they differ only in rounding.
-Sign-off of run a10 likewise finds 129.4 pF of wire at SS, TT and FF.
+Sign-off of run a11 likewise finds 129.4 pF of wire at SS, TT and FF.
 
 The constraint files are written after the mode's constraints are read on
 the routed database with the tree marked as built. The clocks are
@@ -313,7 +313,7 @@ Macro models
 
 The 18 SRAM and register-file macros inside the block have typical views
 only. Their cells carry twice the usual derate in the block's constraints,
-and the block's timing, its power (105.3 mW in sign-off of run a10, 100.0 mW
+and the block's timing, its power (105.2 mW in sign-off of run a11, 100.0 mW
 of it in the macros at their stated powers) and its static drop (0.70%, or
 4.9 mV) are estimates. The models, the parasitics and the constraints of
 both steppings inherit this status.
@@ -418,7 +418,7 @@ core period and the figures that follow it change:
 
 The insertion delays, the mean arrival from which the port budgets count, the
 clock-to-output arcs, the cell area and the parasitics are those of the
-grade's own layout and differ from run a10's figures above. Take them from the
+grade's own layout and differ from run a11's figures above. Take them from the
 grade's views. The notes on the models under `Timing models`_ and on the macro
 models under `Macro models`_ apply to the grade as they stand.
 
@@ -463,7 +463,7 @@ the A stepping's.
      - x = 155.916 um
      - x = 128.556 um
    * - Mean late clock arrival at the ``clk`` flops, SS
-     - 290.2 ps (run a10)
+     - 283.1 ps (run a11)
      - 273.9 ps (run c6)
 
 The pins keep their layers (M4 on the side edges, M5 on the south edge), their
@@ -499,10 +499,10 @@ gives:
    :header-rows: 1
 
    * - Part, mW
-     - A stepping (a10)
+     - A stepping (a11)
      - Low-power derivative (lp)
    * - Block
-     - 106.31
+     - 106.30
      - 49.60
    * - Macros, with the stated 39.6 mW and their leakage
      - 100.04
@@ -517,15 +517,15 @@ gives:
      - 0.20
      - 0.23
    * - Leakage, all parts
-     - 2.38
+     - 2.37
      - 2.41
 
 Over the whole workload run, register set-up included, the derivative draws
-47.62 mW, against A's 105.26 mW in sign-off of run a10 (``make lp-whole-power``). A controller that keeps its slices idle
+47.62 mW, against A's 105.25 mW in sign-off of run a11 (``make lp-whole-power``). A controller that keeps its slices idle
 draws less again, because an idle macro is not clocked at all. The stated macro
 power of 3.0 mW and 1.2 mW a macro still holds for IR-drop analysis, as for A.
 The mean late clock arrival at the ``clk`` flops at SS is 302.3 ps (A
-299.0 ps), and the macro clock pins lead their registers by 37 to 93 ps at FF.
+283.1 ps), and the macro clock pins lead their registers by 37 to 93 ps at FF.
 Take the insertion delays, the clock-to-output arcs and the parasitics from the
 derivative's own views.
 
@@ -558,7 +558,7 @@ Software tells every level apart by ``ID`` alone:
      - Power over 62 to 90 us, mW
    * - A stepping, ``bodkin_dec``
      - 0xB0DC0A01
-     - 106.31 (a10, measured for comparison)
+     - 106.30 (a11, measured for comparison)
    * - B stepping, ``bodkin_dec-b``
      - 0xB0DC0B01
      - not measured
@@ -605,19 +605,19 @@ Weaknesses of the A stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The latest flops, behind the clock gates of the elimination rows, see
-  346 ps of clock latency at SS with derates, over the specification's
+  320 ps of clock latency at SS with derates, over the specification's
   300 ps (Clock tree). ``signoff/pending`` lists it.
-- Two register files lead their registers by 43 and 45 ps instead of about
+- Two register files lead their registers by 44 and 46 ps instead of about
   50 ps; hold buffers at their inputs make up the difference.
 - The ``STATUS`` read path that B makes live is untimed in A, because the
-  reserved bit is a constant there. In B it has +596.6 ps.
-- Sign-off's RTL match leaves 593 of 38,279 compare points to random cycles
+  reserved bit is a constant there. In B it has +580.8 ps.
+- Sign-off's RTL match leaves 31 of 38,279 compare points to random cycles
   (29 in run a9). The project's proof of the placed netlist against the RTL
   (``make equiv``) is complete.
 - The spares are 2.02% of the routed cells as the project counts them
-  (181.7 of 8,983.8 um2), with the 141 tie cells counted as spares and the
+  (181.7 of 9,009.3 um2), with the 141 tie cells counted as spares and the
   spares left out of the total. Without the tie cells they are 1.95%, and
-  1.92% of all standard cells, spares included. The other levels count the
+  1.91% of all standard cells, spares included. The other levels count the
   same way (grade 2.03%, compact 2.06%, low-power 2.00%; without ties and
   over all cells 1.92%, 1.96% and 1.90%).
 
@@ -632,17 +632,17 @@ Weaknesses of the B stepping
   equivalence proof confirms for this netlist only. If you apply the ECO to
   another netlist, the rule is unproved there.
 - The identity change finds its decode nets by their functions and its taps
-  by setup slack. It cost the fallback flag's gates 0.9 ps at SS in the
+  by setup slack. It cost the fallback flag's gates 55.6 ps at SS in the
   ECO's timing.
 
 Weaknesses of the 1 GHz speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The grade misses the 300 ps latency aim. 183 flops come out later at SS
+- The grade misses the 300 ps latency aim. 200 flops come out later at SS
   with derates, the latest at 318.3 ps (runs/, 1 GHz grade closure, which
   records three attempts at it).
 - Sign-off's RTL match of the grade leaves 592 of 38,281 compare points to
-  random cycles (593 on A). The project's proof of the grade's placed netlist
+  random cycles (31 on A). The project's proof of the grade's placed netlist
   against the RTL is complete.
 - At FF the earliest capture register of a port is clocked 0.1 ps after
   the mean arrival (+2.3 ps at SS), which the side rule allows with nothing
@@ -655,7 +655,7 @@ Weaknesses of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The latest flops still miss the 300 ps latency aim, at 334.8 ps at SS
-  with derates behind the array's clock gates (A 346.0 ps), with the late
+  with derates behind the array's clock gates (A 319.6 ps), with the late
   clock gates sized up as in the grade (runs/, compact derivative
   floorplans).
 - Sign-off's RTL match leaves 20 of 38,297 compare points to random cycles.
@@ -673,7 +673,7 @@ Weaknesses of the compact derivative
 Weaknesses of the low-power derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The latest flops see 342 ps of clock latency at SS with derates (A 346 ps),
+- The latest flops see 342 ps of clock latency at SS with derates (A 320 ps),
   over the specification's 300 ps.
 - The macro clock pins lead their registers by 37 to 93 ps at FF, where the
   tree aims them at 50 ps, and by 70 to 141 ps at SS, which the macro inputs'

@@ -1035,8 +1035,8 @@ Power budget
 ~~~~~~~~~~~~
 
 A's routed layout, measured by sign-off over the same window, draws
-106.31 mW, of which 100.04 mW is in the macros (run a10, runs/, A stepping
-spare share; run a9 drew 106.21 mW, runs/, low-power derivative power
+106.30 mW, of which 100.04 mW is in the macros (run a11, runs/, A stepping
+clock latency; run a9 drew 106.21 mW, runs/, low-power derivative power
 baseline):
 
 .. list-table::
@@ -1063,11 +1063,11 @@ baseline):
      - 57.6
      - 43.48
    * - Clock tree, sequential, combinational, cell leakage
-     - 6.27
+     - 6.26
      - 12.4
      - 6.12
    * - Block
-     - 106.31
+     - 106.30
      - 70.0
      - 49.60
 
@@ -1084,7 +1084,7 @@ exceed a row of the table without reaching the macro bound: back-to-back
 two-beat (malformed) frames write both syndrome files every other cycle
 (about 2.4 mW), and a register write to the idle configuration can clock both
 row-form matrices of a lane in one cycle. The 70 mW block goal leaves the rest
-of the block 12.4 mW over the macro bound, against 6.17 mW in A.
+of the block 12.4 mW over the macro bound, against 6.26 mW in A.
 
 Enable timing
 ~~~~~~~~~~~~~
@@ -1147,7 +1147,7 @@ decodes the four low address bits of the ``ID`` read in two parts, each a
 product of two bits, where A's has one net for all four. The rule now takes
 the single net where one exists, and otherwise the product of the two halves,
 each found as a net or as the complement of its inverse. On A it still finds
-the single net, as B's respin of run b4 shows. Each change is proved
+the single net, as B's respin of run b5 shows. Each change is proved
 equal to the RTL with the patches up to it and refused against the RTL without
 it (``make lp-b-equiv``).
 

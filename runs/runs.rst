@@ -692,13 +692,53 @@ run decided.
      - 0 (sampled windows), 0 router violations
      - as released
      - Release 1.7
+   * - a11t
+     - bb53532 in the working tree, on run a10's placement
+     - clock tree to GDS with the late gates sized up, flow reports
+     - +73.5 (routed flow, SS)
+     - 0
+     - +12.2 ps at FF (routed flow), 4,451 buffers
+     - none short
+     - not run
+     - spares 2.02%; the DEF is run a11's byte for byte
+     - A stepping clock latency
+   * - a11
+     - bb53532 (A's late clock gates sized up)
+     - GDS, whole sign-off with --record, SIGNOFF PASS; latest clk flops 319.6 ps at SS
+     - +94.9 (sign-off, SS)
+     - 0
+     - +13.4 ps at FF (sign-off), 4,451 buffers
+     - none short (128 tracks on 121 edges over derated capacity)
+     - 0 (sampled windows), 0 router violations
+     - 9,191.1 um2 of cells, spares 2.02%
+     - A stepping clock latency
+   * - a11t6
+     - bb53532, 6 threads
+     - GDS, to compare with a11
+     - as a11
+     - 0
+     - as a11
+     - as a11
+     - not run
+     - the DEF is run a11's byte for byte
+     - A stepping clock latency
+   * - b5
+     - bb53532, with the frozen check's list of run b5
+     - metal-only ECO of a11 (three changes) to GDS, whole sign-off with --record, SIGNOFF PASS
+     - +95.0 (sign-off, SS)
+     - 0
+     - +13.4 ps at FF (sign-off)
+     - none (ECO route of 4, 18 and 13 nets)
+     - 0 (sampled windows), 0 router violations
+     - as a11
+     - A stepping clock latency
 
 In the overflow column, "none short" means that every grid edge over the
 router's derated capacity still had free tracks. The clock tree trials are in
 Clock tree design, runs a5 to a7 in A-stepping sign-off, and runs hold1,
 a8, lat1 and a9 in A layout freeze, the ECO trials in B-stepping ECO trial,
 runs b1 and b2q in B stepping, runs b3 and b3f in B stepping identity, and
-the release runs in Release 1.0, Release 1.1, Release 1.2, Release 1.3, Release 1.4, Release 1.5, Release 1.6 and Release 1.7, and runs a10 and b4 in A stepping spare share. The 1 GHz grade's baseline
+the release runs in Release 1.0, Release 1.1, Release 1.2, Release 1.3, Release 1.4, Release 1.5, Release 1.6 and Release 1.7, runs a10 and b4 in A stepping spare share, and runs a11t, a11, a11t6 and b5 in A stepping clock latency. The 1 GHz grade's baseline
 is in 1 GHz grade baseline and its runs g1 to g8 and grade in 1 GHz grade
 closure. The compact derivative's runs c0 to c7 are in Compact derivative
 floorplans, the low-power derivative's runs lp1 to lp5 and lp in
