@@ -172,11 +172,16 @@ Sign-off with ``--record``, from 19:12 to 19:32 UTC on 8 threads::
     SIGNOFF PASS bodkin_dec: 28 passed; not applicable: frozen, antenna, rebuilt,
       levels, faults, record
 
+DRC draws with ``--seed`` 2 and 3 (``signoff run signoff/bodkin_dec.toml
+--only drc --seed N -j 2``) passed too, each on 107 of the 532 windows, in
+1,901 s and 1,941 s.
+
 Run b5
 ------
 
 Run b5 is ``make b-rtl b-synth b-route`` on run a11's database, on 4
-threads, from 19:12:49 to 19:15:36 UTC. The three changes took the same spares as in b4: 1 gate for the
+threads, from 19:12:49 to 19:15:36 UTC. The same step on 8 threads, as
+``make signoff`` runs it, gave the same DEF (``3863ec53...``). The three changes took the same spares as in b4: 1 gate for the
 stop term, 8 for the fallback flag, 4 for the identity. The search found the
 same hooks and spares with two other net names, the net shared by the
 fallback flag's sources (``net10867``, b4 ``net12135``) and the inverted tap
@@ -227,3 +232,6 @@ Sign-off with ``--record``, from 19:34 to 19:57 UTC on 8 threads::
 Setup at SS is +95.0 ps and hold at FF +13.4 ps, on the same paths as A's;
 the goals hold no cell added, removed, moved or resized, 109 cycles a basis
 and a largest latency of 229 cycles.
+
+DRC draws with ``--seed`` 2 and 3 on B passed, in 1,853 s and 1,893 s on 2
+threads.
