@@ -64,26 +64,28 @@ first, and then its whole sign-off. The sign-offs take a lock, so only one
 runs at a time, for its memory. Each routed DEF is compared with its
 released digest, and a respin's base is checked before the changes.
 
-In release 1.7 (runs/, Release 1.7), on this machine's 15 cores with the
+In release 1.8 (runs/, Release 1.8), on this machine's 15 cores with the
 thread counts above, the run from a fresh clone took:
 
-- 2 hours 6 minutes in all. The six sign-offs took 18 to 22 minutes each,
-  one after another, and made up 2 hours 0 minutes of it (26 to 32 minutes
-  each in release 1.6, 3 hours 7 minutes in all).
-- Each level's layout took 2 to 3 minutes, and its checks before sign-off 3
-  to 13 minutes; the respins take longest.
-- 39.8 GB at the peak of the build folder, which only grows during the run.
+- 2 hours 26 minutes in all. The six sign-offs took 21 to 27 minutes each,
+  one after another, and made up 2 hours 19 minutes of it (18 to 22 minutes
+  each in release 1.7, 2 hours 6 minutes in all). DRC draws of another
+  checkout ran beside its first half hour.
+- Each level's layout took 3 to 4 minutes, and its checks before sign-off 3
+  to 15 minutes; the respins take longest.
+- 39.9 GB at the peak of the build folder, which only grows during the run.
   A and each derivative take 4.8 to 5.4 GB. B and the derivative's B stepping
-  take 9.3 and 9.5 GB, since their ECO work keeps the base database and each
+  take 9.4 and 9.5 GB, since their ECO work keeps the base database and each
   stage. Each sign-off folder takes 2.1 to 2.6 GB.
-- 25.5 GB of resident memory in the run's processes at the peak, during a
+- 23.7 GB of resident memory in the run's processes at the peak, during a
   sign-off (26.7 GB on the machine as a whole in release 1.6, with nothing
   else running).
 
 Before any level starts, ``make signoff`` checks that the build folder's file
 system has 47 GB free: the measured peak rounded up to 40 GB, and a 7 GB
 margin. The margin is the 2.3 GB that the build folder grew at most between
-two one-minute samples in release 1.6 (2.5 GB in release 1.7), and a tenth of
+two one-minute samples in release 1.6 (2.5 GB in release 1.7, 2.1 GB in
+release 1.8), and a tenth of
 the need for logs and scratch files that can differ on another machine. If
 less is free, the check stops at once with the need and the free space.
 ``SIGNOFF_DISK_NEED_GB`` and ``SIGNOFF_DISK_MARGIN_GB`` set the figures.

@@ -732,13 +732,23 @@ run decided.
      - 0 (sampled windows), 0 router violations
      - as a11
      - A stepping clock latency
+   * - release 1.8, all six levels
+     - 1fa3a5d (release 1.8)
+     - one ``make -k -j2 signoff`` from a fresh clone, each level rebuilt to its released DEF digest (A a11, B b5), whole sign-off at --release, SIGNOFF PASS at all six levels in 2 h 26 min; build folder 39.9 GB, 23.7 GB resident at peak
+     - as their a11, b5 and release 1.7 rows
+     - 0
+     - as their a11, b5 and release 1.7 rows
+     - as released
+     - 0 (sampled windows), 0 router violations
+     - as released
+     - Release 1.8
 
 In the overflow column, "none short" means that every grid edge over the
 router's derated capacity still had free tracks. The clock tree trials are in
 Clock tree design, runs a5 to a7 in A-stepping sign-off, and runs hold1,
 a8, lat1 and a9 in A layout freeze, the ECO trials in B-stepping ECO trial,
 runs b1 and b2q in B stepping, runs b3 and b3f in B stepping identity, and
-the release runs in Release 1.0, Release 1.1, Release 1.2, Release 1.3, Release 1.4, Release 1.5, Release 1.6 and Release 1.7, runs a10 and b4 in A stepping spare share, and runs a11t, a11, a11t6 and b5 in A stepping clock latency. The 1 GHz grade's baseline
+the release runs in Release 1.0, Release 1.1, Release 1.2, Release 1.3, Release 1.4, Release 1.5, Release 1.6, Release 1.7 and Release 1.8, runs a10 and b4 in A stepping spare share, and runs a11t, a11, a11t6 and b5 in A stepping clock latency. The 1 GHz grade's baseline
 is in 1 GHz grade baseline and its runs g1 to g8 and grade in 1 GHz grade
 closure. The compact derivative's runs c0 to c7 are in Compact derivative
 floorplans, the low-power derivative's runs lp1 to lp5 and lp in
