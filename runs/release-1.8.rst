@@ -171,9 +171,9 @@ CI
 CI (``.ci/run``) in a fresh clone of commit 04b872c with an empty home
 folder, after the run, gave 56 passed, 0 failed, in 966 s. Its new step
 ``clock_latency`` read A's routed layout at 319.6 ps against the listed
-319.6 ps. Every step took about 1.3 to 1.5 times as long as in the CI run of
-release 1.7 (661 s), with the machine otherwise idle; the cause was not
-looked into. Later commits change only the README and the run records.
+319.6 ps. Most steps took about 1.4 to 1.5 times as long as in the CI run
+of release 1.7 (661 s in all), with the machine otherwise idle; the cause was
+not looked into. Later commits change only the README and the run records.
 
 What was not run
 ----------------
